@@ -1,0 +1,494 @@
+Specification of vpu
+====================
+
+The vectoring precoder unit (``vpu``) precodes the downstream tones of four
+G.fast lines on IHP SG13G2 at 117.5 MHz, and protects the remaining lines when
+one of them drops out of showtime without notice. This document is the design
+specification. The ports, packets, registers and the exact arithmetic are in the
+interface document; here we give the structure, the timing contracts between
+the units, and the derivation of the main sizes and margins.
+
+Levels and clocks
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - item
+     - value
+   * - top level
+     - ``vpu``: packet decoder, event sequencer, west and east ports, tone
+       broadcast and collect, four drop detectors, four staging SRAMs, MBIST
+       controller, TAP
+   * - partition
+     - ``vpu_line``, hardened once, placed four times (``u_line0`` to
+       ``u_line3``); two coefficient SRAMs, precoder datapath, correction
+       engine, bank control, BIST collars
+   * - SRAM
+     - RM_IHPSG13_1P_512x64_c2_bm_bist, twelve in all, each behind ``vpu_sram``
+   * - ``clk_core``
+     - 8.510 ns in ``func`` and ``mbist``, 40 ns in ``shift``; setup uncertainty
+       0.25 ns, hold 0.05 ns
+   * - ``tck``
+     - 80 ns, asynchronous to ``clk_core``
+   * - resets
+     - ``rst_n`` and ``trst_n``, active low, each synchronized in its own
+       domain; every flip-flop resets synchronously
+
+``LANES`` (1 or 2) sets the number of correction multipliers in a partition.
+It is a parameter of ``vpu_line`` with no override at the top, so the value in
+``vpu_line`` is the one that is hardened.
+
+Tone pipeline
+-------------
+
+A tone beat passes nine register stages from the west port to the east port.
+The stages advance together. While the stall signal is 1, no stage loads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 25 25
+
+   * - stage
+     - register
+     - module
+     - place
+   * - 1
+     - west input
+     - ``vpu_west``
+     - west end of the north band
+   * - 2
+     - tone broadcast
+     - ``vpu_west``
+     - north band, centre
+   * - 3
+     - partition input
+     - ``vpu_line``
+     - partition, south edge
+   * - 4, 5
+     - complex multiply, two stages
+     - ``vpu_line``
+     - partition
+   * - 6
+     - exponent shift and sum of three products
+     - ``vpu_line``
+     - partition
+   * - 7
+     - round, saturate, partition output
+     - ``vpu_line``
+     - partition, south edge
+   * - 8
+     - output collect, out-of-service lines forced to 0
+     - ``vpu``
+     - north band
+   * - 9
+     - east output, behind the east skid
+     - ``vpu_east``
+     - east end
+
+With no stall the latency from a west transfer to ``east_valid`` is nine rising
+edges, two under the limit of eleven. The west skid and the east skid are
+bypassed when they are empty.
+
+The coefficient word of the next group is prefetched, so the SRAM read (6.5 ns
+clock to output at the slow corner) never sits on the tone path. Every SRAM
+output goes straight into a register at its pins.
+
+Flow control
+~~~~~~~~~~~~
+
+``east_ready`` drives two things. It enables the east output registers and the
+east skid's read side directly, within the 2.7 ns left after its 5.5 ns input
+delay, so that a beat on the east port leaves exactly once. Its registered copy
+makes the stall signal, a register in ``vpu_east`` that drives the clock-gate
+enables of every pipeline stage in the top and in all four partitions on the
+same edge. The east skid holds the beats that are in flight while the stall
+takes effect. ``east_data``, ``east_valid`` and ``east_first`` come straight
+from flip-flops.
+
+On the west side, ``west_ready`` is a register. The west skid holds what it let
+in before it fell: at most two beats.
+
+The stall loop and the skid depths are derived in `Derivations`_.
+
+Partition interface
+-------------------
+
+Every port of ``vpu_line`` is on its south edge. Every input is registered once
+inside the partition unless the table says otherwise, and every output comes
+from a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 6 68
+
+   * - port
+     - dir
+     - meaning
+   * - ``clk_core``
+     - in
+     - core clock
+   * - ``rst_n``
+     - in
+     - synchronized core reset from the top, active low
+   * - ``scan_en``, ``test_mode``
+     - in
+     - test controls
+   * - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in, out
+     - scan chains; ``scan_out`` is 0 in the RTL and is connected by scan
+       insertion
+   * - ``line_id[1:0]``
+     - in
+     - the partition's line number, tied at the top
+   * - ``tone_in_valid``, ``tone_in_first``, ``tone_in_data[95:0]``
+     - in
+     - broadcast register (stage 2); all four lines' tones
+   * - ``tone_stall``
+     - in
+     - stall, not registered: at 1 in a cycle, no pipeline stage loads at the
+       end of that cycle
+   * - ``tone_out_valid``, ``tone_out_first``, ``tone_out_data[27:0]``
+     - out
+     - partition output register (stage 7), ``{re[13:0], im[13:0]}``
+   * - ``bank_sel``
+     - in
+     - active bank, 0 for A and 1 for B; level from the sequencer
+   * - ``cfg_service[3:0]``
+     - in
+     - lines in service; level from the sequencer, changes with ``bank_sel``
+   * - ``cfg_mode_17a``
+     - in
+     - 17a mode
+   * - ``ctl_refetch``
+     - in
+     - one-cycle pulse: discard the prefetched word, read group 0 again
+   * - ``ctl_op[2:0]``
+     - in
+     - role in the running operation, a level (table below)
+   * - ``ctl_line[1:0]``
+     - in
+     - the leaving line k of a correction pass
+   * - ``ctl_word_valid``, ``ctl_word_addr[8:0]``
+     - in
+     - word command of a correction pass
+   * - ``row_in_valid``, ``row_in_addr[8:0]``, ``row_in_data[63:0]``
+     - in
+     - row bus into the partition
+   * - ``row_out_valid``, ``row_out_addr[8:0]``, ``row_out_data[63:0]``
+     - out
+     - row bus out of the partition (a source's words)
+   * - ``bist_mode``
+     - in
+     - level: the collars own the SRAMs
+   * - ``bist_valid``, ``bist_write``, ``bist_one``, ``bist_addr[8:0]``
+     - in
+     - BIST command: write or read-and-compare, data all ones or all zeros
+   * - ``bist_clear``
+     - in
+     - one-cycle pulse: clear the fail bits
+   * - ``bist_ready``
+     - out
+     - every collar has switched its SRAM to the state that ``bist_mode`` asks
+       for
+   * - ``bist_fail[1:0]``
+     - out
+     - sticky fail bit of bank A (bit 0) and bank B (bit 1)
+
+Roles (``ctl_op``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - code
+     - role
+     - what the partition does
+   * - 0
+     - idle
+     - nothing
+   * - 1
+     - copy target
+     - writes each ``row_in`` word into its shadow bank at ``row_in_addr``
+   * - 2
+     - first-pass source
+     - for each word command, reads its active word and sends it on ``row_out``;
+       writes 0 to the same shadow word
+   * - 3
+     - first-pass target
+     - for each word command, reads its active word, takes the row word from
+       ``row_in``, writes the corrected word to its shadow bank
+   * - 4
+     - second-pass source
+     - for each word command, reads its shadow word and sends it on ``row_out``,
+       then writes 0 to that shadow word
+   * - 5
+     - second-pass target
+     - for each word command, reads its shadow word, takes the row word from
+       ``row_in``, writes the corrected word back to the same shadow word
+
+Timing contract
+~~~~~~~~~~~~~~~
+
+Cycle t below is a cycle at the partition's ports.
+
+* Tones. A tone on ``tone_in_*`` in cycle t with ``tone_stall`` at 0 is loaded
+  into the input register. The partition has exactly five stages (input, two
+  multiply, sum, output), so the tone is on ``tone_out_*`` after five loading
+  edges. ``tone_out_valid`` is 0 for a bubble.
+* Prefetch. The word of group g+1 is read while group g is in use. The read is
+  made at the edge that ends the cycle after the one in which the first tone of
+  a group is loaded into the input register. The sequencer issues no word
+  command in the cycle that would read at that same edge, so a prefetch read
+  never meets a correction read.
+* Group 0. After a reset, after a change of the registered ``bank_sel``, and on
+  ``ctl_refetch``, the partition reads group 0 from its active bank. The top
+  holds the first tone of the next symbol until 6 cycles after the change or
+  the pulse at the partition's port. After group 511 the prefetch wraps to
+  group 0, so back-to-back symbols need no hold.
+* Word commands. A word command in cycle t reads the bank word at the edge
+  that ends cycle t+1. A source's word is on ``row_out`` in cycle t+3. The top
+  registers the row bus once, so targets see it on ``row_in`` in cycle t+4.
+* Rate. In a first pass the sequencer gives at most one word command per cycle
+  with two lanes and one per two cycles with one lane, skipping prefetch
+  cycles. In a second pass it gives one word command every second cycle, and the
+  partition writes the corrected word back in a cycle without a command.
+* Copy. ``row_in`` may carry a word every cycle. Each word is written within
+  4 cycles.
+* ``ctl_op`` and ``ctl_line`` change only when no word command or row word has
+  been given for 16 cycles.
+* Swap. ``bank_sel`` and ``cfg_service`` change in the same cycle, only between
+  symbols, when no tone is in stages 2 to 4. Operand isolation (a product of an
+  out-of-service line is 0) is applied at the multiply's input, with the
+  service state registered with ``bank_sel``.
+
+Clock gating in the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's root clock gate is open while any of these holds: ``rst_n`` is
+0; ``test_mode`` is 1; its own line is in service; ``ctl_op`` is not idle;
+``row_in_valid``; ``bist_mode`` or ``bist_ready`` is 1; ``ctl_refetch``; any
+input level differs from its registered copy (``bank_sel``, ``cfg_service``,
+``cfg_mode_17a``); any pipeline stage holds a valid tone; or the correction
+pipeline is busy. So a reset always reaches every flip-flop, a swap or a
+service change is always registered, and the clock stops only once the
+pipeline has drained.
+
+Inside, the stage registers are gated by the valid that enters the stage, the
+correction lanes and their SRAM interface registers by the correction role,
+and the collars by ``bist_mode``.
+
+Every SRAM is enabled only in a cycle with a read or a write. ``vpu_sram``
+ties ``A_DLY`` to 1 and the bit masks to ones, and asserts that ``A_MEN`` is
+never 1 without ``A_REN`` or ``A_WEN``.
+
+BIST collar
+~~~~~~~~~~~
+
+Each SRAM has a collar (``vpu_collar``) on its BIST port. When ``bist_mode``
+changes, the collar holds ``A_MEN`` and ``A_BIST_MEN`` at 0 for the cycle
+before and the cycle after its change of ``A_BIST_EN``, as the SRAM datasheet
+requires, and then raises ``bist_ready`` (or lowers it). A BIST command at the
+port in cycle t reaches the SRAM's BIST pins at the edge that ends cycle t+1.
+A read compares the whole word with the expected data when it returns and sets
+the sticky fail bit on any mismatch.
+
+Top-level units
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - module
+     - job
+   * - ``vpu``
+     - top level: instances, broadcast and collect registers, row bus
+       register, ties
+   * - ``vpu_west``
+     - west skid, ``west_ready``, tone stages 1 and 2, symbol tracking and the
+       hold before a first tone; configuration beats to ``vpu_pkt``
+   * - ``vpu_pkt``
+     - packet decoder, registers, staging loads
+   * - ``vpu_seq``
+     - event sequencer: drops, staged operations, correction passes, swaps,
+       status
+   * - ``vpu_stage``
+     - the four staging SRAMs with their collars, load writes and copy reads
+   * - ``vpu_east``
+     - east skid, east output registers, stall
+   * - ``vpu_rx``, ``vpu_drop``
+     - receive tap registers and the four drop detectors
+   * - ``vpu_tap``
+     - TAP state machine, instruction and data registers (``tck`` domain)
+   * - ``vpu_tap_link``
+     - core side of the two handshakes with the TAP
+   * - ``vpu_mbist``
+     - March C- over all twelve SRAMs through the BIST command bus
+   * - ``vpu_sync``
+     - two-flop synchronizer
+   * - ``vpu_rst_sync``
+     - reset synchronizer, bypassed in test mode
+   * - ``vpu_icg``
+     - clock gate, sg13g2_slgcp_1
+   * - ``vpu_sram``
+     - SRAM wrapper
+
+Stall and east
+~~~~~~~~~~~~~~
+
+``vpu_east`` takes the collect register's outputs. The collect register, like
+every pipeline stage, loads only at an edge that ends a cycle in which the stall
+was 0, so ``vpu_east`` must accept a valid beat at each such edge. The stall
+is a register output.
+
+Receive tap and detectors
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``vpu_rx`` registers ``rx_*`` once at the south edge and feeds four
+``vpu_drop`` instances. Each detector takes its line's registered tone, the
+mode, the threshold and run length, and a monitor enable from the sequencer
+(line in service and not dropping), and gives a one-cycle drop pulse.
+
+TAP, link and MBIST
+~~~~~~~~~~~~~~~~~~~
+
+Two four-phase level handshakes cross from ``tck`` to ``clk_core``: the BIST
+start and the status snapshot. Each request and acknowledge passes a
+``vpu_sync``. The rules are these:
+
+* The TAP raises a request only when its synchronized acknowledge is 0, keeps it
+  until the acknowledge is 1, then lowers it.
+* The core acts on a request only on a rising edge that it has seen since its
+  own reset ended. A request that is already high when the core's reset ends
+  is acknowledged without being acted on, and the aborted bits are set.
+* A TAP leaving reset drops its requests and waits for the acknowledge to fall
+  before it raises a new one.
+
+So neither reset alone replays a request, and neither leaves the other side
+waiting.
+
+The status snapshot is a core register loaded on the request and held until the
+next one; the TAP copies it once its synchronized acknowledge is 1 (a qualified
+crossing). The MBIST results (running, done, refused, fail) change only at the
+start and the end of a run; they cross through ``vpu_sync`` for running and
+done, and fail and refused are taken when the synchronized done or the
+acknowledge is 1.
+
+The core side (``vpu_tap_link``) gives ``vpu_seq`` a start pulse only when
+``vpu_seq`` says BIST is allowed (no line in service, no operation pending).
+Otherwise it sets refused. ``vpu_mbist`` runs March C- on all twelve SRAMs at
+once, one operation per cycle:
+
+    up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
+
+It raises ``bist_mode``, waits for every ``bist_ready``, clears the fail bits,
+runs the elements, waits for the last read to compare, lowers ``bist_mode``,
+waits for every ``bist_ready`` to fall and reports done with the fail map.
+
+Event sequencer
+---------------
+
+The sequencer owns the shadow banks and the staging memories. It runs one of
+these at a time:
+
+* a copy: staging row i to partition i's shadow, for each row of a staged
+  operation's mask, all rows at once, one word a cycle;
+* a first correction pass for leaving line k, from the active banks; the
+  targets are the lines in service other than k, and the source is k;
+* a second pass for a line k2 that dropped during or after a first pass, in
+  place on the shadows; the targets are the lines in service other than k and
+  k2, and the source is k2.
+
+Then it waits for a swap window and swaps. A swap changes ``bank_sel`` of
+every partition that took part (all sources and targets, or a copy's rows),
+and ``cfg_service``, in one cycle. A swap window is open when no symbol is
+open at the west and no tone is in stages 2 to 4; the sequencer then asks
+``vpu_west`` to hold the next first tone for 6 cycles.
+
+Drops: a drop of a line that is not in service, or already dropping, is
+ignored. Otherwise, in order:
+
+1. A staged operation that has not swapped is cancelled.
+2. If at most one line would stay in service, no pass is needed: the line
+   leaves the service mask at the next swap window, with no bank change, together
+   with anything already waiting for that window.
+3. If nothing runs, a first pass starts.
+4. If a first pass runs, the drop waits for it and then runs as the second pass
+   (or needs none, by rule 2).
+5. If a first pass has ended and waits for its window, the drop is merged as a
+   second pass when at least 1,100 tones of the open symbol are still to come;
+   otherwise the first swap goes ahead and the drop starts a new first pass
+   after it.
+
+There can be at most two passes before a swap, because a third drop out of four
+lines leaves one line in service.
+
+A staged request that is accepted waits while a correction runs, and starts
+its copy after the correction's swap.
+
+Power intent
+------------
+
+We meet the idle and two-line targets by gating, not by voltage:
+
+* A partition's root clock gate opens only as listed above.
+* Stage clock gates are enabled by the valid that enters the stage.
+* The correction lanes, the row bus register, the SRAM interface registers,
+  the packet decoder and the MBIST controller are gated while they have no
+  operation or access.
+* A product whose coefficient or tone line is out of service is
+  operand-isolated.
+* SRAMs are enabled only on an access.
+
+In idle (quiet symbols on every line, detectors running) only the receive tap
+registers, the detectors, the clock trunk and the ungated control flip-flops
+toggle.
+
+Floorplan
+---------
+
+The unit is a 2:1 rectangle. The four partitions stand in one row along the
+north edge, line 0 at the west, unrotated, with 30 um channels between them. The
+top's logic is the band along the south:
+
+* Tones enter at the west end of the north band and run east along it under the
+  partitions' south edges, to the broadcast register at the centre. Outputs
+  return into the same band and run to the east end.
+* Each staging SRAM stands under its partition, mirrored about the x axis (MX)
+  so that its pins face north into the north band.
+* The receive tap, the detectors, the TAP and the MBIST controller sit in the
+  south band near the south pins. Only detector events, BIST commands and scan
+  cross between the staging SRAMs.
+* A partition's two SRAMs stand at its north end, one above the other. The
+  upper one faces south and the lower one is mirrored to face north, so both pin
+  edges face a band of standard cells between them that holds the SRAM interface
+  registers. Side channels of at least 40 um beside the SRAMs carry the signals
+  between that band and the main logic further south. Every pin of the partition
+  is on its south edge.
+
+Partitions route on Metal1 to Metal5, with their grid on Metal5 and TopMetal1.
+The top routes up to TopMetal1 and feeds each rail from six TopMetal2 taps,
+three on the north edge and three on the south edge.
+
+Derivations
+-----------
+
+Drop to swap
+~~~~~~~~~~~~
+
+A first pass takes 512 words at the command rate. With two lanes the sequencer
+gives commands in every cycle but the prefetch cycles, one in four at full tone
+rate in 106a, so a pass takes about 512 x 4 / 3 = 683 cycles plus about 16 to
+drain; with one lane it takes 1,024 plus 16. A second pass reads and writes the
+shadow, so it takes 1,024 plus 16 in either case. A swap then waits for the end
+of the open symbol: at most one symbol, 2,448 cycles in 106a, plus the
+nine-stage latency to the east port.
+
+The worst case is a second drop at the end of a first pass:
+1,040 + 1,040 + 2,448 + 9 = 4,537 cycles with one lane, under the limit of
+4,896. A drop after a finished pass that cannot be merged (fewer than 1,100
+tones left, so fewer than about 1,400 cycles to the window) waits at most
+1,400 cycles for the swap, then runs a first pass and waits for the next
+window: 1,400 + 2,448 + 9 = 3,857 cycles.
