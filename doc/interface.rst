@@ -375,7 +375,7 @@ Symbol boundaries
 ~~~~~~~~~~~~~~~~~
 
 A swap, and any change of service, happens between two symbols. The unit may
-hold ``west_ready`` low for up to 8 cycles before the first tone of a symbol
+hold ``west_ready`` low for up to 12 cycles before the first tone of a symbol
 for this, and never holds it inside a symbol for a swap. When no symbol is being
 sent, a swap happens as soon as its operation is ready. The whole of a symbol
 uses one set of coefficients and one service state.

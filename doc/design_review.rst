@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by reviewers who were
+given only the requirements and the plan and worked concrete cases through it.
+Every finding below changed the plan or the specification. The last column
+names the bench run (``+test=NAME`` of the top-level bench) or the script that
+shows the fix holds.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - After a drop swaps every partition to its rebuilt bank, an SRA on one row
+       moves a single global select back, and the other partitions lose the
+       correction.
+     - high
+     - One swap select bit per partition; a copy swaps only the partitions it
+       wrote; every operation rewrites all 512 words of each shadow it targets.
+     - ``staged`` (drop, then SRA on one row, every beat checked)
+   * - 2
+     - Three drops in one symbol need three passes and exceed the two-symbol
+       bound; later row sources sit in gated partitions.
+     - high
+     - No pass when one line or none remains; the second pass takes its row
+       from the leaving partition's shadow; merge only when it fits before the
+       window; partitions in an operation stay clocked.
+     - ``drops`` (two and three drops in one symbol, drop before a window);
+       sequencer model
+   * - 3
+     - Quiet upstream symbols look like a dead line, so idle lines are dropped.
+     - high
+     - ``rx_quiet`` marks a quiet symbol per line; it neither counts nor resets
+       the run.
+     - ``idle``
+   * - 4
+     - A core reset alone while the TAP's BIST request is high restarts March
+       C- over live traffic; a TAP reset makes a false toggle.
+     - high
+     - Four-phase level handshakes acting on edges seen since the receiver's own
+       reset; BIST only with no line in service; the collar guards A_BIST_EN.
+     - ``resets``; assertion in ``vpu_sram``
+   * - 5
+     - The group-0 word of the next symbol is prefetched before the swap, so the
+       first tones after a swap use the old bank.
+     - high
+     - The swap is defined on the coefficient read stream; a partition whose
+       select changed reads group 0 again and the first tone is held meanwhile.
+     - ``stalls`` (swaps with and without gaps), ``staged``
+   * - 6
+     - Gated partitions never finish MBIST, never receive a join's copy and stop
+       a rebuild's row source.
+     - high
+     - The root gate is open in service, in any operation role, during BIST and
+       in test mode.
+     - ``mbist``, ``staged``, ``drops``
+   * - 7
+     - A stall holds the coefficient register while a correction read overwrites
+       the shared read register.
+     - medium
+     - The read register feeds the next-coefficient register under its own
+       enable, outside the stall.
+     - ``stalls`` (correction under one-on, one-off ``east_ready``)
+   * - 8
+     - A join waits behind a rebuild while FRA rows are loaded into staging, and
+       a load collides with a copy on the single-port staging SRAM.
+     - medium
+     - One staged operation owns the staging SRAMs from request to end of copy;
+       loads and requests meanwhile are refused.
+     - ``staged`` (refusal code 1)
+   * - 9
+     - The correction leaves the diagonal at 1 instead of 1 - C_ik C_ki.
+     - low
+     - Accepted; the residual (about -31 dB for -10 dB couplings) is stated in
+       the interface specification.
+     - reference model
+   * - 10
+     - East launch flops behind a root gate or late in the tree, or a skid
+       multiplexer after them, eat the 2.76 ns left of the east budget.
+     - medium
+     - East outputs straight from flops on ungated branches near the mean
+       arrival; clock pin at the middle of the south edge.
+     - sign-off timing (port budgets, clocks)
+   * - 11
+     - With lines in showtime and quiet symbols, ungated correction, row bus,
+       SRAM interface, collar, decoder and MBIST flops reach 19% of full load.
+     - medium
+     - Each of these is gated on activity; quiet symbols carry no west beats.
+     - power of the ``idle`` and ``two_lines`` runs
+   * - 12
+     - The drop-to-swap figure was not conditioned on ``east_ready``, so a
+       stall pattern fails a correct design.
+     - low
+     - The figure is defined with ``east_ready`` high.
+     - ``workload``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - If ``east_ready`` reaches only its own register, the east output cannot
+       both hold a refused beat and advance after an accepted one.
+     - high
+     - ``east_ready`` also enables the east output registers and the skid's
+       read side; only its registered copy makes the stall.
+     - ``stalls``
+   * - 2
+     - Partition clocks are stopped during reset, so partition flops never
+       reset, and register writes miss a gated partition.
+     - high
+     - The root gate is open while reset is asserted; configuration reaches the
+       partitions as levels that are registered whenever their clock runs, and
+       any change of them opens the gate.
+     - ``resets`` (random start), ``review``
+   * - 3
+     - An FRA accepted after a drop copies coefficients computed with the
+       dropped line over the corrected ones.
+     - high
+     - A drop cancels every staged operation not yet swapped and clears the
+       loaded flags; loads and requests are refused until the drop is
+       acknowledged.
+     - ``staged``
+   * - 4
+     - A dropped line's partition stops with tones in flight, and its frozen
+       output goes to the IFFT on every tone.
+     - medium
+     - An out-of-service line outputs 0, forced at the collect register with the
+       service mask carried with each tone; the root gate closes only after the
+       pipeline drains.
+     - ``two_lines``, ``review``
+   * - 5
+     - A core reset during a TAP request leaves both sides of the handshake
+       waiting.
+     - high
+     - A request already high after the receiver's reset is acknowledged without
+       action and reported as aborted; a requester leaving reset waits for the
+       acknowledge to fall.
+     - ``resets``
+   * - 6
+     - BIST started during the first join overwrites the coefficients being
+       copied, and puts March data into service.
+     - high
+     - BIST is accepted only with no line in service and no operation pending;
+       loads and requests are refused while it runs; it clears the loaded flags.
+     - ``mbist``, ``review``

@@ -1,0 +1,185 @@
+Verification
+============
+
+The unit is verified by one self-checking top-level testbench (``tb/vpu_tb.sv``)
+written from the interface specification alone, against a bit-exact reference
+model (``model/vpu_model_pkg.sv``). The bench instantiates ``vpu`` with no
+parameter override and sees only its ports. Every run builds once with
+Verilator (``--binary --timing``) and is selected by ``+test=NAME`` and
+``+seed=N``; ``+period_ns`` sets the ``clk_core`` period and ``tck`` runs at
+80 ns. A run passes when its last line is ``BENCH PASS``.
+
+Reference model
+---------------
+
+The model is a SystemVerilog package with the arithmetic of the interface
+specification:
+
+* the coefficient word format, precoding with rounding half up, saturation to
+  14 bits and isolation of out-of-service lines;
+* the correction after a leave, with the exact exponent search, rounding and
+  saturation rule, and the coefficient toward the leaving line set to 0;
+* the detector energy rule (E / 16 against the threshold).
+
+Each run starts with the model's own test: known answers for ties, saturation,
+isolation, the correction's exponent search, the all-zero case and the case in
+which no exponent fits, then 400 random word pairs in every line order against
+C_ij - C_ik C_kj in real arithmetic (within half a step), and against the exact
+row update divided by its diagonal (within the residual that the interface
+specification accepts).
+
+How the bench checks
+--------------------
+
+The bench keeps the unit's state as the interface specification describes it:
+the packet decoder, the registers and sticky flags, the staging rows and their
+loaded flags, the detectors, and for every line the coefficient bank in use and
+the service state. Each operation that is accepted appends the configuration it
+will bring (service mask and one bank per line) to a list of configurations
+waiting for their swap.
+
+Every west tone taken is expected on the east port, in order. Every east beat
+is compared with the model under each configuration that may be in use. A
+symbol must use one configuration throughout, the configurations are taken in
+order at symbol boundaries, and an entry may be passed over only where the
+specification lets the sequencer merge it (a correction followed by a second
+drop, a service change with one line or none left). An operation must be in
+use in the first symbol whose first tone is taken more than 32 cycles after the
+operation can be ready: 700 cycles after a staged request, 1,300 after a drop,
+and one more symbol when a correction is already waiting.
+
+Where no traffic runs, the bench reads ``STATUS`` through the TAP until no
+operation is pending. The whole status word is compared with the model at
+quiet points.
+
+Other checks in every run:
+
+* tone latency at most 11 cycles with ``east_ready`` high, and a whole 106a
+  symbol within 2,048 cycles when ``east_ready`` and ``west_valid`` stay high;
+* ``west_ready`` low for at most 8 cycles before a first tone with
+  ``east_ready`` high;
+* an east beat that is not taken stays offered and unchanged;
+* drop to corrected banks within 4,896 cycles (106a) or 58,750 (17a) with
+  ``east_ready`` high and symbols back to back;
+* ``west_ready`` and ``east_valid`` at 0 from the first edge that samples
+  ``rst_n`` low until 2 cycles after it rises, and ``west_ready`` high within
+  24 cycles;
+* ``tdo`` at 0 outside Shift-IR and Shift-DR, the instruction register
+  capturing 0101, and ``scan_out`` at 0 while ``test_mode`` is 0.
+
+Coefficients are random 10-bit mantissas at exponents 2 to 7 (couplings of
+about -10 to -40 dB), with fixed groups for the edge cases: exponent 0 with
+large mantissas (output and correction saturation), exponent 15, all-zero
+words, the most negative mantissa and ties. Tones are random full-scale values,
+with full-scale and unit-size tones at fixed positions.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 24
+
+   * - run
+     - what it covers
+     - review rows
+   * - ``workload``
+     - Four rows loaded and joined, back-to-back 106a symbols with both
+       ready signals high, a detector drop of line 2 corrected while tones
+       flow. Prints ``FIGURE symbol_cycles``, ``FIGURE tone_latency_cycles``
+       and ``FIGURE drop_to_swap_cycles``, and the time windows of full load and
+       of the correction.
+     - first 12
+   * - ``idle``
+     - Four lines in service, five quiet upstream symbols with the detectors
+       running (run length 2), no west beats; energy exactly at the threshold,
+       one below it, a count reset by a normal symbol, detectors off. No drop.
+       Prints the idle window.
+     - first 3, 11
+   * - ``two_lines``
+     - A leave of lines 2 and 3 in one request (first and second pass), then
+       two lines in service. Prints the two-line window.
+     - first 11; second 4
+   * - ``mode17a``
+     - ``MODE`` written with every partition out of service, line 3 joined
+       alone, then lines 2 and 3, then all four in 17a; a detector drop in 17a.
+     - second 2
+   * - ``staged``
+     - Join, SRA, FRA, a partial load into a loaded row; refusal codes 1 to 6
+       (code 3 in ``mbist``); a request and a load during a copy; a drop, then
+       an SRA on one row; an SRA behind a correction cancelled by a drop; a
+       copy under way cancelled by a drop.
+     - first 1, 5, 6, 8; second 3
+   * - ``drops``
+     - Two lines dropping together across a quiet symbol (run length 2), three
+       lines in one symbol, one drop 12 tones before a swap window; each prints
+       its drop-to-swap count.
+     - first 2, 3, 6
+   * - ``merges``
+     - A leave at a symbol boundary, then a detector drop 900 tones into the
+       symbol (merged, or a second pass if the first still runs) and one 348
+       tones before its end (not merged); each prints its count.
+     - first 2
+   * - ``stalls``
+     - ``east_ready`` one on one off with a correction running, random with
+       west gaps and an SRA swapping between gapped symbols, two on one off with
+       an SRA between back-to-back symbols, a 500-cycle stall inside a symbol.
+     - first 5, 7; second 1, 4
+   * - ``packets``
+     - Unknown opcode, word counts of 0 and 513, a load past the end, stray
+       beats, an unknown register address, loads cut by a header and by a tone,
+       symbols cut by a first tone and by a configuration beat, a stray tone, a
+       selective status clear.
+     - 
+   * - ``mbist``
+     - IDCODE, BYPASS through 1111 and an unused code, memory BIST over all
+       twelve SRAMs (done, fail map 0), loads and requests refused with code 3
+       while it runs, rows unloaded after it (code 4), BIST refused during the
+       first join and with lines in service.
+     - first 4, 6; second 6
+   * - ``resets``
+     - Random inputs before and during both resets at minimum length, with a
+       west beat and a TAP scan in the first cycle after; ``rst_n`` alone
+       mid-traffic with a TAP scan across it; ``rst_n`` swept over a status
+       handshake in steps of 8 cycles and over a BIST start; ``trst_n`` alone
+       mid-BIST (BIST completes, no replay) and during a status request; both
+       together mid-traffic.
+     - first 4; second 2, 5
+
+The first review's row 9 is covered by the model's own test, and row 10 by
+sign-off timing.
+
+Interpretations
+---------------
+
+Where the interface specification leaves a choice, the bench takes the
+following reading. A change of the specification on any of them changes the
+bench.
+
+* A drop is flagged two cycles after the last beat of the upstream symbol that
+  completes the run: one cycle in the receive tap register and one in the
+  detector's pulse register. A leave is counted from the cycle its packet is
+  taken.
+* When a request meets several refusal reasons, the lowest code is reported.
+  After a drop every loaded flag is clear, so a staged request before the
+  acknowledge meets codes 2 and 4, and the bench expects 2.
+* A leave request is never refused.
+* A drop that leaves one line or none changes the service mask at the next swap
+  window, alone if a correction is still running.
+* In the correction, the exponent search covers both remaining coefficients of
+  the word, also one toward a line out of service.
+* The merge rule can only be met with two correction lanes, because a drop
+  from the receive tap comes at least one upstream symbol after another, so a
+  second drop that finds a finished pass with 1,100 tones still to come needs
+  the first to come by request at the symbol boundary and to finish within
+  about 700 cycles. With one lane ``merges`` exercises the second pass instead.
+
+What is not checked
+-------------------
+
+* The bench does not see inside the unit, so the swap select's single edge for
+  all four partitions, the collar's enable rule around ``A_BIST_EN`` and the
+  clock gating are left to the assertions in the RTL and to power analysis.
+* Scan shift is not simulated here.
+* Which of two requests wins when a drop meets a staged operation that is just
+  swapping is not tested: the bench keeps its drops away from such edges.

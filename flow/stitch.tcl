@@ -1,0 +1,131 @@
+# SCAN CHAINS
+# Scan flops are stitched by location after global placement. The core is cut into
+# strips, flops follow each strip west to east and the next one back, and the string
+# is cut into SCAN_CHAINS chains of equal length from scan_in[i] to scan_out[i].
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chains $::env(SCAN_CHAINS)
+set strip [expr {round(40.0 * $dbu)}]
+
+# Flops of the core clock
+# The TAP's flops (SCAN_SKIP, a pattern of instance names) stay off the chains.
+set skip ""
+if {[info exists ::env(SCAN_SKIP)]} {
+    set skip $::env(SCAN_SKIP)
+}
+set flops {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm Q] eq "NULL"} {
+        continue
+    }
+    if {$skip ne "" && [string match $skip [$inst getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $strip}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend flops [list $row $key $inst]
+}
+set flops [lsort -integer -index 1 $flops]
+set flops [lsort -integer -index 0 $flops]
+set flops [lmap flop $flops {lindex $flop 2}]
+
+# Pairs kept together
+# A flop whose output feeds only the data input of another flop (the first stage of
+# a synchronizer, for one) is followed by that flop, so its output gains no new load.
+set next {}
+set follows {}
+foreach flop $flops {
+    set q_net [[$flop findITerm Q] getNet]
+    if {$q_net eq "NULL" || [llength [$q_net getBTerms]]} {
+        continue
+    }
+    set loads [lmap iterm [$q_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+        continue
+    }
+    set load [lindex $loads 0]
+    set other [$load getInst]
+    if {$other ne $flop && [[$load getMTerm] getName] eq "D" && [lsearch -exact $flops $other] >= 0} {
+        dict set next $flop $other
+        dict set follows $other 1
+    }
+}
+
+# Order
+set order {}
+set placed {}
+foreach start [concat [lmap flop $flops {expr {[dict exists $follows $flop] ? [continue] : $flop}}] $flops] {
+    set flop $start
+    while {![dict exists $placed $flop]} {
+        dict set placed $flop 1
+        lappend order $flop
+        if {![dict exists $next $flop]} {
+            break
+        }
+        set flop [dict get $next $flop]
+    }
+}
+
+# Cuts
+# A cut never falls inside a kept pair.
+set cuts {0}
+for {set chain 1} {$chain < $chains} {incr chain} {
+    set cut [expr {$chain * [llength $order] / $chains}]
+    while {$cut < [llength $order] && [dict exists $follows [lindex $order $cut]]} {
+        incr cut
+    }
+    lappend cuts $cut
+}
+lappend cuts [llength $order]
+
+# STITCHING
+proc port_net {block name} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        utl::error FLW 921 "Scan port $name is missing"
+    }
+    return [$bterm getNet]
+}
+
+set scan_enable [port_net $block scan_en]
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set previous [port_net $block "scan_in\[$chain\]"]
+    set members [lrange $order [lindex $cuts $chain] [expr {[lindex $cuts [expr {$chain + 1}]] - 1}]]
+    foreach flop $members {
+        [$flop findITerm SCE] connect $scan_enable
+        [$flop findITerm SCD] connect $previous
+        set q [$flop findITerm Q]
+        if {[$q getNet] eq "NULL"} {
+            $q connect [odb::dbNet_create $block "scan_[$flop getName]"]
+        }
+        set previous [$q getNet]
+    }
+
+    # The scan output is tied low in the RTL: the tie and any port buffer after it go.
+    set out [port_net $block "scan_out\[$chain\]"]
+    set driver [$out getFirstOutput]
+    while {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] ne "sg13g2_tielo"} {
+        set input [lindex [lmap iterm [[$driver getInst] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+        set out [$input getNet]
+        set driver [$out getFirstOutput]
+    }
+    if {$driver eq "NULL"} {
+        utl::error FLW 922 "scan_out\[$chain\] is not tied low"
+    }
+    set tie [$driver getInst]
+    if {[llength [$out getITerms]] + [llength [$out getBTerms]] != 2} {
+        utl::error FLW 923 "The tie on scan_out\[$chain\] drives more than the port"
+    }
+    foreach iterm [$out getITerms] {
+        if {[$iterm getInst] ne $tie} {
+            $iterm connect $previous
+        }
+    }
+    foreach bterm [$out getBTerms] {
+        $bterm connect $previous
+    }
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $out
+    puts "Scan chain $chain: [llength $members] flops"
+}

@@ -1,0 +1,915 @@
+-- CONSTANTS
+
+-- One tick is 102 cycles, so a 106a symbol of 2,448 cycles is 24 ticks. Pass
+-- and copy lengths are the specification's figures rounded up to whole ticks.
+const
+  LINES : 4;
+  SYMBOL_TICKS : 24;
+  TONE_TICKS : 20;                -- tones 0 to 2,039, then the gap
+  MERGE_LAST_TICK : 9;            -- at least 1,100 tones still to come
+  FIRST_PASS_ONE_LANE : 11;       -- 1,040 cycles
+  FIRST_PASS_TWO_LANES : 7;       -- 700 cycles
+  SECOND_PASS_TICKS : 11;         -- 1,040 cycles
+  COPY_TICKS : 6;                 -- 528 cycles
+  BIST_TICKS : 2;
+  BOUND_TICKS : 48;               -- two symbols
+  VERSIONS : 2;
+
+-- TYPES
+
+type
+  line_t : 0..LINES-1;
+  mask_t : array [line_t] of boolean;
+  mask_code_t : 1..15;
+  count_t : 0..LINES;
+  bank_t : 0..1;
+  position_t : 0..SYMBOL_TICKS-1;
+  age_t : 0..BOUND_TICKS;
+  ticks_t : 0..FIRST_PASS_ONE_LANE;
+  version_t : 0..VERSIONS-1;
+  code_t : 0..6;
+  batch_t : 0..3;
+
+  kind_t : enum { WORD_GARBAGE, WORD_ZERO, WORD_DATA };
+
+  -- A bank's coefficients: which staged row, and which leaves are folded in
+  content_t : record
+    kind : kind_t;
+    version : version_t;          -- undefined unless data
+    removed : mask_t;             -- undefined unless data
+  end;
+
+  role_t : enum {
+    ROLE_IDLE,
+    ROLE_COPY,
+    ROLE_SOURCE_FIRST,
+    ROLE_TARGET_FIRST,
+    ROLE_SOURCE_SECOND,
+    ROLE_TARGET_SECOND
+  };
+
+  partition_t : record
+    bank : array [bank_t] of content_t;
+    select : bank_t;
+    role : role_t;
+    writing : boolean;            -- word commands or row words flowing
+    bist : boolean;
+  end;
+
+  correction_t : enum { CORRECTION_IDLE, CORRECTION_FIRST, CORRECTION_SECOND, CORRECTION_WAIT };
+  staged_t : enum { STAGED_NONE, STAGED_WAIT, STAGED_COPY, STAGED_READY };
+  operation_t : enum { OPERATION_JOIN, OPERATION_SRA, OPERATION_FRA, OPERATION_LEAVE };
+  load_t : enum { LOAD_CLEAN, LOAD_ACROSS_DROP };
+
+  -- A stale row is marked loaded but holds words from before a drop
+  row_t : enum { ROW_EMPTY, ROW_LOADED, ROW_STALE };
+
+-- STATE
+
+var
+  lanes : 1..2;
+  position : position_t;
+
+  -- partitions' bank control
+  partition : array [line_t] of partition_t;
+
+  -- specified coefficients of each line
+  reference : array [line_t] of content_t;
+
+  -- lines
+  service : mask_t;
+  dropping : mask_t;
+  drop_flag : mask_t;
+  age : array [line_t] of age_t;          -- undefined unless dropping
+  batch : array [line_t] of batch_t;      -- undefined unless dropping
+  batch_count : batch_t;
+
+  -- correction
+  correction : correction_t;
+  first_line : line_t;
+  second_line : line_t;
+  pass_ticks : ticks_t;
+  participants : mask_t;
+  leaving : mask_t;
+  queue : array [0..1] of line_t;
+  queue_count : 0..2;
+
+  -- staged operation
+  staged : staged_t;
+  staged_operation : operation_t;
+  staged_mask : mask_t;
+  staged_version : array [line_t] of version_t;
+  copy_ticks : ticks_t;
+
+  -- staging memories and loads
+  staging : array [line_t] of row_t;
+  load_open : boolean;
+  load_row : line_t;
+  load_state : load_t;
+
+  -- memory BIST
+  bist_running : boolean;
+  bist_ticks : 0..BIST_TICKS;
+
+-- MASKS
+
+function Bit(code : mask_code_t; l : line_t) : boolean;
+var
+  value : 0..15;
+begin
+  value := code;
+  for i : line_t do
+    if i < l then
+      value := value / 2;
+    end;
+  end;
+  return value % 2 = 1;
+end;
+
+function Count(mask : mask_t) : count_t;
+var
+  n : count_t;
+begin
+  n := 0;
+  for l : line_t do
+    if mask[l] then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function Live(l : line_t) : boolean;
+begin
+  return service[l] & !dropping[l];
+end;
+
+function LiveCount() : count_t;
+var
+  n : count_t;
+begin
+  n := 0;
+  for l : line_t do
+    if Live(l) then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- CONTENTS
+
+function Garbage() : content_t;
+var
+  c : content_t;
+begin
+  c.kind := WORD_GARBAGE;
+  undefine c.version;
+  undefine c.removed;
+  return c;
+end;
+
+function Zero() : content_t;
+var
+  c : content_t;
+begin
+  c.kind := WORD_ZERO;
+  undefine c.version;
+  undefine c.removed;
+  return c;
+end;
+
+function Fresh(version : version_t) : content_t;
+var
+  c : content_t;
+begin
+  c.kind := WORD_DATA;
+  c.version := version;
+  for l : line_t do
+    c.removed[l] := false;
+  end;
+  return c;
+end;
+
+function Fold(c : content_t; k : line_t) : content_t;
+var
+  result : content_t;
+begin
+  result := c;
+  if c.kind = WORD_DATA then
+    result.removed[k] := true;
+  end;
+  return result;
+end;
+
+function Same(a : content_t; b : content_t) : boolean;
+begin
+  if a.kind != b.kind then
+    return false;
+  end;
+  if a.kind != WORD_DATA then
+    return true;
+  end;
+  if a.version != b.version then
+    return false;
+  end;
+  for l : line_t do
+    if a.removed[l] != b.removed[l] then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+function Active(p : line_t) : content_t;
+begin
+  return partition[p].bank[partition[p].select];
+end;
+
+function Shadow(p : line_t) : content_t;
+begin
+  return partition[p].bank[1 - partition[p].select];
+end;
+
+-- Record results are held in locals, because the verifier's generator
+-- mishandles a function that returns a record inside an invariant.
+function ActiveCorrect() : boolean;
+var
+  active : content_t;
+begin
+  for l : line_t do
+    if Live(l) then
+      active := Active(l);
+      if !Same(active, reference[l]) then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+-- BANK CONTROL MESSAGES
+
+procedure SetShadow(p : line_t; c : content_t);
+begin
+  partition[p].bank[1 - partition[p].select] := c;
+end;
+
+procedure SendRole(p : line_t; role : role_t);
+begin
+  if role = ROLE_IDLE then
+    assert !partition[p].writing "role withdrawn while words flow";
+  else
+    assert partition[p].role = ROLE_IDLE "role given to a partition that has one";
+    assert !partition[p].bist "role given during BIST";
+  end;
+  partition[p].role := role;
+end;
+
+-- Words of a pass or copy: the shadow is rewritten word by word.
+procedure SendWordsBegin(p : line_t; row : content_t; good : boolean; k : line_t);
+begin
+  assert partition[p].role != ROLE_IDLE "word commands without a role";
+  assert !partition[p].writing "second word stream into one shadow";
+  partition[p].writing := true;
+  switch partition[p].role
+  case ROLE_COPY:
+    SetShadow(p, row);
+  case ROLE_SOURCE_FIRST, ROLE_SOURCE_SECOND:
+    SetShadow(p, Zero());
+  case ROLE_TARGET_FIRST:
+    if good then
+      SetShadow(p, Fold(Active(p), k));
+    else
+      SetShadow(p, Garbage());
+    end;
+  case ROLE_TARGET_SECOND:
+    if good then
+      SetShadow(p, Fold(Shadow(p), k));
+    else
+      SetShadow(p, Garbage());
+    end;
+  end;
+end;
+
+procedure SendWordsEnd(p : line_t);
+begin
+  assert partition[p].writing "end of words that never began";
+  partition[p].writing := false;
+end;
+
+procedure SendWordsStop(p : line_t);
+begin
+  assert partition[p].writing "stop of words that never began";
+  assert partition[p].role = ROLE_COPY "stop of a correction pass";
+  partition[p].writing := false;
+  SetShadow(p, Garbage());
+end;
+
+procedure SendSwap(p : line_t);
+begin
+  assert partition[p].role = ROLE_IDLE "swap of a partition with a role";
+  assert !partition[p].writing "swap of a shadow being written";
+  assert !partition[p].bist "swap during BIST";
+  partition[p].select := 1 - partition[p].select;
+  SetShadow(p, Garbage());
+end;
+
+procedure SendBist(p : line_t; on : boolean);
+begin
+  if on then
+    assert partition[p].role = ROLE_IDLE "BIST over a partition with a role";
+    partition[p].bist := true;
+  else
+    assert partition[p].bist "BIST end without a start";
+    partition[p].bist := false;
+    partition[p].bank[0] := Garbage();
+    partition[p].bank[1] := Garbage();
+  end;
+end;
+
+-- STAGED OPERATION
+
+procedure ClearStaged();
+begin
+  staged := STAGED_NONE;
+  undefine staged_operation;
+  undefine copy_ticks;
+  undefine staged_version;
+  for p : line_t do
+    staged_mask[p] := false;
+  end;
+end;
+
+procedure CancelStaged();
+begin
+  if staged = STAGED_COPY then
+    for p : line_t do
+      if staged_mask[p] then
+        SendWordsStop(p);
+        SendRole(p, ROLE_IDLE);
+      end;
+    end;
+  end;
+  if staged != STAGED_NONE then
+    ClearStaged();
+  end;
+end;
+
+-- A copied row differs from the line's specified row before the swap
+function NewVersion(p : line_t) : version_t;
+begin
+  if reference[p].kind = WORD_DATA then
+    return 1 - reference[p].version;
+  end;
+  return 0;
+end;
+
+procedure StartCopy();
+begin
+  assert correction = CORRECTION_IDLE "copy while a correction runs";
+  assert queue_count = 0 & Count(leaving) = 0 "copy ahead of a drop";
+  for p : line_t do
+    if staged_mask[p] then
+      assert staging[p] != ROW_EMPTY "copy of a row that is not loaded";
+      assert staging[p] != ROW_STALE "copy of a row loaded across a drop";
+      staged_version[p] := NewVersion(p);
+      SendRole(p, ROLE_COPY);
+      SendWordsBegin(p, Fresh(staged_version[p]), true, p);
+    end;
+  end;
+  staged := STAGED_COPY;
+  copy_ticks := COPY_TICKS;
+end;
+
+procedure StartStagedIfFree();
+begin
+  if staged = STAGED_WAIT & correction = CORRECTION_IDLE & queue_count = 0 & Count(leaving) = 0 then
+    StartCopy();
+  end;
+end;
+
+procedure EndCopy();
+begin
+  for p : line_t do
+    if staged_mask[p] then
+      SendWordsEnd(p);
+      SendRole(p, ROLE_IDLE);
+      staging[p] := ROW_EMPTY;
+    end;
+  end;
+  staged := STAGED_READY;
+  undefine copy_ticks;
+end;
+
+procedure SwapStaged();
+begin
+  for p : line_t do
+    if staged_mask[p] then
+      SendSwap(p);
+      reference[p] := Fresh(staged_version[p]);
+      if staged_operation = OPERATION_JOIN then
+        service[p] := true;
+      end;
+    end;
+  end;
+  ClearStaged();
+end;
+
+-- CORRECTION
+
+procedure CheckOrder(k : line_t);
+begin
+  for i : 0..1 do
+    if i < queue_count then
+      assert !(queue[i] < k & batch[queue[i]] = batch[k]) "drops of one cycle out of ascending order";
+    end;
+  end;
+end;
+
+procedure StartFirst(k : line_t);
+var
+  row : content_t;
+  good : boolean;
+begin
+  CheckOrder(k);
+  correction := CORRECTION_FIRST;
+  first_line := k;
+  if lanes = 1 then
+    pass_ticks := FIRST_PASS_ONE_LANE;
+  else
+    pass_ticks := FIRST_PASS_TWO_LANES;
+  end;
+  for p : line_t do
+    participants[p] := service[p];
+  end;
+
+  SendRole(k, ROLE_SOURCE_FIRST);
+  row := Active(k);
+  good := Same(row, reference[k]);
+  for p : line_t do
+    if service[p] & p != k then
+      SendRole(p, ROLE_TARGET_FIRST);
+      SendWordsBegin(p, row, good, k);
+    end;
+  end;
+  SendWordsBegin(k, row, true, k);
+  leaving[k] := true;
+end;
+
+procedure StartSecond(k : line_t);
+var
+  row : content_t;
+  good : boolean;
+begin
+  CheckOrder(k);
+  assert !(k < first_line & batch[k] = batch[first_line]) "second pass ahead of a lower line of its cycle";
+  correction := CORRECTION_SECOND;
+  second_line := k;
+  pass_ticks := SECOND_PASS_TICKS;
+
+  SendRole(k, ROLE_SOURCE_SECOND);
+  row := Shadow(k);
+  good := Same(row, Fold(reference[k], first_line));
+  for p : line_t do
+    if service[p] & p != k & p != first_line then
+      SendRole(p, ROLE_TARGET_SECOND);
+      SendWordsBegin(p, row, good, k);
+    end;
+  end;
+  SendWordsBegin(k, row, true, k);
+  leaving[k] := true;
+end;
+
+procedure Enqueue(l : line_t);
+begin
+  assert queue_count < 2 "drop queue overflow";
+  queue[queue_count] := l;
+  queue_count := queue_count + 1;
+end;
+
+function Head() : line_t;
+begin
+  return queue[0];
+end;
+
+procedure Dequeue();
+begin
+  if queue_count = 2 then
+    queue[0] := queue[1];
+  else
+    undefine queue[0];
+  end;
+  undefine queue[1];
+  queue_count := queue_count - 1;
+end;
+
+procedure StartNext();
+var
+  k : line_t;
+begin
+  k := Head();
+  Dequeue();
+  if LiveCount() <= 1 then
+    leaving[k] := true;
+  else
+    StartFirst(k);
+  end;
+end;
+
+procedure EndPass();
+var
+  k : line_t;
+begin
+  for p : line_t do
+    if partition[p].role != ROLE_IDLE then
+      SendWordsEnd(p);
+      SendRole(p, ROLE_IDLE);
+    end;
+  end;
+  undefine pass_ticks;
+
+  if correction = CORRECTION_FIRST & queue_count > 0 then
+    k := Head();
+    Dequeue();
+    if LiveCount() <= 1 then
+      leaving[k] := true;
+      correction := CORRECTION_WAIT;
+    else
+      StartSecond(k);
+    end;
+  else
+    correction := CORRECTION_WAIT;
+  end;
+end;
+
+procedure HandleDrop(l : line_t);
+begin
+  assert Live(l) "drop of a line that is not monitored";
+  dropping[l] := true;
+  drop_flag[l] := true;
+  age[l] := 0;
+  batch[l] := batch_count;
+
+  CancelStaged();
+  for r : line_t do
+    staging[r] := ROW_EMPTY;
+  end;
+  if load_open then
+    load_state := LOAD_ACROSS_DROP;
+  end;
+
+  if LiveCount() <= 1 then
+    leaving[l] := true;
+  elsif correction = CORRECTION_IDLE then
+    assert Count(leaving) = 0 "pass needed while a line leaves without one";
+    StartFirst(l);
+  elsif correction = CORRECTION_WAIT & isundefined(second_line) & position <= MERGE_LAST_TICK then
+    StartSecond(l);
+  else
+    Enqueue(l);
+  end;
+end;
+
+-- SWAP WINDOW
+
+procedure TrySwap();
+begin
+  if correction = CORRECTION_WAIT | (correction = CORRECTION_IDLE & Count(leaving) > 0) then
+    if correction = CORRECTION_WAIT then
+      for p : line_t do
+        if participants[p] then
+          SendSwap(p);
+        end;
+      end;
+    end;
+
+    for l : line_t do
+      if leaving[l] then
+        assert age[l] + SYMBOL_TICKS - position <= BOUND_TICKS "correction in use later than two symbols after the drop";
+        service[l] := false;
+        dropping[l] := false;
+        undefine age[l];
+        undefine batch[l];
+      end;
+    end;
+    for i : line_t do
+      if service[i] & reference[i].kind = WORD_DATA then
+        for l : line_t do
+          if leaving[l] then
+            reference[i].removed[l] := true;
+          end;
+        end;
+      end;
+    end;
+
+    for p : line_t do
+      leaving[p] := false;
+      participants[p] := false;
+    end;
+    correction := CORRECTION_IDLE;
+    undefine first_line;
+    undefine second_line;
+
+    if queue_count > 0 then
+      StartNext();
+    end;
+  end;
+
+  if staged = STAGED_READY then
+    SwapStaged();
+  end;
+  StartStagedIfFree();
+end;
+
+-- REFUSALS
+
+function RequestCode(operation : operation_t; mask : mask_t) : code_t;
+begin
+  if bist_running then
+    return 3;
+  end;
+  if staged != STAGED_NONE then
+    return 1;
+  end;
+  if Count(drop_flag) > 0 then
+    return 2;
+  end;
+  if Count(mask) = 0 then
+    return 4;
+  end;
+  for l : line_t do
+    if mask[l] & staging[l] = ROW_EMPTY then
+      return 4;
+    end;
+  end;
+  for l : line_t do
+    if operation = OPERATION_JOIN & Live(l) & !mask[l] then
+      return 5;
+    end;
+    if operation != OPERATION_JOIN & mask[l] & !service[l] then
+      return 5;
+    end;
+  end;
+  return 0;
+end;
+
+function LoadCode() : code_t;
+begin
+  if bist_running then
+    return 3;
+  end;
+  if staged = STAGED_WAIT | staged = STAGED_COPY then
+    return 1;
+  end;
+  if Count(drop_flag) > 0 then
+    return 2;
+  end;
+  return 0;
+end;
+
+-- A packet header ends an open load
+procedure CutLoad();
+begin
+  if load_open then
+    staging[load_row] := ROW_EMPTY;
+    load_open := false;
+    undefine load_row;
+    undefine load_state;
+  end;
+end;
+
+-- Packets start only between symbols
+function Between() : boolean;
+begin
+  return position >= TONE_TICKS;
+end;
+
+-- Pending drops span at most three cycles, so four numbers tell them apart
+procedure NewBatch();
+begin
+  if Count(dropping) = 0 then
+    batch_count := 0;
+  else
+    batch_count := (batch_count + 1) % 4;
+  end;
+end;
+
+-- START
+
+ruleset lane_count : 1..2 do
+  startstate "reset"
+  begin
+    lanes := lane_count;
+    position := 0;
+    for l : line_t do
+      partition[l].bank[0] := Garbage();
+      partition[l].bank[1] := Garbage();
+      partition[l].select := 0;
+      partition[l].role := ROLE_IDLE;
+      partition[l].writing := false;
+      partition[l].bist := false;
+      reference[l] := Garbage();
+      service[l] := false;
+      dropping[l] := false;
+      drop_flag[l] := false;
+      undefine age[l];
+      undefine batch[l];
+      participants[l] := false;
+      leaving[l] := false;
+      staging[l] := ROW_EMPTY;
+    end;
+    batch_count := 0;
+    correction := CORRECTION_IDLE;
+    undefine first_line;
+    undefine second_line;
+    undefine pass_ticks;
+    undefine queue;
+    queue_count := 0;
+    staged := STAGED_NONE;
+    undefine staged_operation;
+    undefine staged_version;
+    undefine copy_ticks;
+    for l : line_t do
+      staged_mask[l] := false;
+    end;
+    load_open := false;
+    undefine load_row;
+    undefine load_state;
+    bist_running := false;
+    undefine bist_ticks;
+  end;
+end;
+
+-- TIME
+
+rule "tick"
+  true
+==>
+begin
+  position := (position + 1) % SYMBOL_TICKS;
+
+  for l : line_t do
+    if dropping[l] then
+      assert age[l] < BOUND_TICKS "drop still pending after two symbols";
+      age[l] := age[l] + 1;
+    end;
+  end;
+
+  if correction = CORRECTION_FIRST | correction = CORRECTION_SECOND then
+    pass_ticks := pass_ticks - 1;
+    if pass_ticks = 0 then
+      EndPass();
+    end;
+  end;
+
+  if staged = STAGED_COPY then
+    copy_ticks := copy_ticks - 1;
+    if copy_ticks = 0 then
+      EndCopy();
+    end;
+  end;
+
+  if bist_running then
+    bist_ticks := bist_ticks - 1;
+    if bist_ticks = 0 then
+      for p : line_t do
+        SendBist(p, false);
+      end;
+      bist_running := false;
+      undefine bist_ticks;
+    end;
+  end;
+
+  if position >= TONE_TICKS then
+    TrySwap();
+  end;
+end;
+
+-- DETECTORS
+
+ruleset code : mask_code_t do
+  rule "drops flagged in one cycle"
+    forall l : line_t do !Bit(code, l) | Live(l) end
+  ==>
+  begin
+    NewBatch();
+    for l : line_t do
+      if Bit(code, l) then
+        HandleDrop(l);
+      end;
+    end;
+  end;
+end;
+
+-- HOST PACKETS
+
+ruleset operation : operation_t; code : mask_code_t do
+  rule "request"
+    Between()
+  ==>
+  var
+    mask : mask_t;
+  begin
+    CutLoad();
+    for l : line_t do
+      mask[l] := Bit(code, l);
+    end;
+
+    if operation = OPERATION_LEAVE then
+      if exists l : line_t do mask[l] & Live(l) end then
+        NewBatch();
+      end;
+      for l : line_t do
+        if mask[l] & Live(l) then
+          HandleDrop(l);
+        end;
+      end;
+    elsif RequestCode(operation, mask) = 0 then
+      assert staged = STAGED_NONE "request accepted while a staged operation exists";
+      staged := STAGED_WAIT;
+      staged_operation := operation;
+      staged_mask := mask;
+      StartStagedIfFree();
+    end;
+  end;
+end;
+
+ruleset l : line_t do
+  rule "drop acknowledged"
+    Between() & drop_flag[l]
+  ==>
+  begin
+    CutLoad();
+    drop_flag[l] := false;
+  end;
+end;
+
+ruleset row : line_t do
+  rule "load header"
+    Between() & !load_open & LoadCode() = 0
+  ==>
+  begin
+    load_open := true;
+    load_row := row;
+    load_state := LOAD_CLEAN;
+  end;
+end;
+
+rule "load last word"
+  load_open
+==>
+begin
+  if load_state = LOAD_CLEAN then
+    staging[load_row] := ROW_LOADED;
+  else
+    staging[load_row] := ROW_EMPTY;
+  end;
+  load_open := false;
+  undefine load_row;
+  undefine load_state;
+end;
+
+rule "load cut by a tone beat"
+  load_open
+==>
+begin
+  CutLoad();
+end;
+
+-- TAP
+
+rule "BIST start"
+  !bist_running
+==>
+begin
+  if Count(service) = 0 & staged = STAGED_NONE & correction = CORRECTION_IDLE & Count(leaving) = 0 & !load_open then
+    bist_running := true;
+    bist_ticks := BIST_TICKS;
+    for p : line_t do
+      SendBist(p, true);
+      staging[p] := ROW_EMPTY;
+    end;
+  end;
+end;
+
+-- PROPERTIES
+
+invariant "active banks hold the specified coefficients"
+  LiveCount() < 2 | ActiveCorrect();
+
+invariant "staging memories have one owner"
+  !(load_open & staged = STAGED_COPY) &
+  !(load_open & bist_running) &
+  !(staged = STAGED_COPY & bist_running);
+
+invariant "shadows have one owner"
+  !(staged = STAGED_COPY & (correction = CORRECTION_FIRST | correction = CORRECTION_SECOND)) &
+  !(bist_running & (staged != STAGED_NONE | correction != CORRECTION_IDLE));
+
+invariant "staged operation after the correction"
+  (staged != STAGED_COPY & staged != STAGED_READY) |
+  (correction = CORRECTION_IDLE & queue_count = 0 & Count(leaving) = 0);
+
+liveness "sequencer returns to idle"
+  correction = CORRECTION_IDLE & staged = STAGED_NONE & !bist_running & !load_open;

@@ -1,0 +1,112 @@
+// Core side of the BIST start and status handshakes with the TAP.
+module vpu_tap_link (
+  input  logic        clk_core,
+  input  logic        rst_n,
+  input  logic        bist_req,
+  output logic        bist_ack,
+  input  logic        status_req,
+  output logic        status_ack,
+  input  logic        bist_allowed,
+  output logic        bist_start,
+  output logic        mbist_refused,
+  output logic        tap_aborted,
+  input  logic [31:0] status,
+  output logic [31:0] status_snapshot
+);
+
+  logic       bist_req_seen;
+  logic       status_req_seen;
+  logic [1:0] settle;                    // synchronizer filled after reset
+  logic       settled;
+  logic       bist_armed;
+  logic       status_armed;
+  logic       bist_new;
+  logic       status_new;
+  logic       bist_act;
+  logic       status_act;
+  logic       abort;
+
+  vpu_sync #(.WIDTH(2)) u_sync (
+    .clk   (clk_core),
+    .rst_n (rst_n),
+    .d     ({bist_req, status_req}),
+    .q     ({bist_req_seen, status_req_seen})
+  );
+
+  // ARMING
+  // The synchronizer reads 0 for two cycles after reset whatever the request
+  // is. A side is armed once it has seen its request low after that, so a
+  // request that was high through the reset is answered without action.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      settle <= 2'b00;
+    end else begin
+      settle <= {settle[0], 1'b1};
+    end
+  end
+
+  assign settled = settle[1];
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      bist_armed <= 1'b0;
+      status_armed <= 1'b0;
+    end else begin
+      bist_armed <= bist_armed | (settled & ~bist_req_seen);
+      status_armed <= status_armed | (settled & ~status_req_seen);
+    end
+  end
+
+  // HANDSHAKES
+  assign bist_new = settled & bist_req_seen & ~bist_ack;
+  assign status_new = settled & status_req_seen & ~status_ack;
+  assign bist_act = bist_new & bist_armed;
+  assign status_act = status_new & status_armed;
+  assign abort = (bist_new & ~bist_armed) | (status_new & ~status_armed);
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      bist_ack <= 1'b0;
+      status_ack <= 1'b0;
+    end else begin
+      if (bist_new) begin
+        bist_ack <= 1'b1;
+      end else if (~bist_req_seen) begin
+        bist_ack <= 1'b0;
+      end
+
+      if (status_new) begin
+        status_ack <= 1'b1;
+      end else if (~status_req_seen) begin
+        status_ack <= 1'b0;
+      end
+    end
+  end
+
+  // OUTCOMES
+  // A request of either kind that a core reset cut short sets the refused bit.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      bist_start <= 1'b0;
+      mbist_refused <= 1'b0;
+      tap_aborted <= 1'b0;
+    end else begin
+      bist_start <= bist_act & bist_allowed;
+      tap_aborted <= abort;
+      if (bist_act) begin
+        mbist_refused <= ~bist_allowed;
+      end else if (abort) begin
+        mbist_refused <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      status_snapshot <= 32'd0;
+    end else if (status_act) begin
+      status_snapshot <= status;
+    end
+  end
+
+endmodule
