@@ -21,25 +21,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.51, "target_ns": 8.51},
-    {"port": "tck", "period_ns": 80.0, "target_ns": 80.0}
+    {
+      "port": "clk_core",
+      "period_ns": 8.51,
+      "target_ns": 8.51
+    },
+    {
+      "port": "tck",
+      "period_ns": 80.0,
+      "target_ns": 80.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "trst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "vpu_tb",
-    "files": ["model/vpu_model_pkg.sv", "tb/vpu_tb.sv"],
+    "files": [
+      "model/vpu_model_pkg.sv",
+      "tb/vpu_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=two_lines",
+      "+test=mode17a",
+      "+test=staged",
+      "+test=drops",
+      "+test=merges",
+      "+test=stalls +seed=3",
+      "+test=packets",
+      "+test=mbist",
+      "+test=resets +seed=5"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/vpu_model_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "vpu_line"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "vpu_line"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/vpu/config.mk", "sdc": ["constraints/vpu.sdc"]},
-  "goal": {"figure": "bench_symbol_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/vpu/config.mk",
+    "sdc": [
+      "constraints/vpu.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbol_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -512,9 +512,15 @@ Resets
        is unaffected: a BIST run carries on, and its result can be read after.
        A BIST start or status request is never repeated by a TAP reset.
 
-While ``rst_n`` is low and for at least 2 cycles after, ``west_ready`` and
-``east_valid`` are 0. ``west_ready`` rises within 24 cycles of the end of the
-reset. The two resets may be asserted in any order or together. ``clk_core``
+Each reset is synchronized in its own domain, so it takes effect two rising
+edges after it is asserted (registers take it at the third) and ends two rising edges after it is released.
+From the third rising edge of ``clk_core`` after ``rst_n`` falls until at
+least 2 cycles after the end of the reset, ``west_ready`` and ``east_valid``
+are 0, so no transfer is taken while the core is in reset. ``west_ready``
+rises within 24 cycles of the end of the reset. The TAP stays in
+Test-Logic-Reset until the second rising edge of ``tck`` after ``trst_n`` rises,
+and follows ``tms`` from the third, so ``tms`` should be held at 1 for two
+``tck`` cycles after the reset. The two resets may be asserted in any order or together. ``clk_core``
 must run throughout a core reset, and ``tck`` throughout a TAP reset.
 
 Test

@@ -40,30 +40,41 @@ waiting for their swap.
 
 Every west tone taken is expected on the east port, in order. Every east beat
 is compared with the model under each configuration that may be in use. A
-symbol must use one configuration throughout, the configurations are taken in
-order at symbol boundaries, and an entry may be passed over only where the
-specification lets the sequencer merge it (a correction followed by a second
-drop, a service change with one line or none left). An operation must be in
-use in the first symbol whose first tone is taken more than 32 cycles after the
-operation can be ready: 700 cycles after a staged request, 1,300 after a drop,
-and one more symbol when a correction is already waiting.
+symbol must use one configuration throughout, and the configurations are taken
+in order at symbol boundaries. An entry may be passed over only where the
+specification lets the sequencer merge it, and must be passed over where it
+must merge:
 
-Where no traffic runs, the bench reads ``STATUS`` through the TAP until no
-operation is pending. The whole status word is compared with the model at
-quiet points.
+* a first pass is merged away when the second drop comes while it may still run
+  (within 512 cycles of its start) or with at least 1,100 tones of the open
+  symbol still to come;
+* it must be in use on its own when it has surely finished (1,300 cycles after
+  its start) and fewer than 1,100 tones are still to come;
+* between these, and for a service change with one line or none left, either
+  is accepted.
+
+An operation that cannot be merged must be in use in the first symbol whose
+first tone is taken more than 32 cycles after the operation can be ready: 700
+cycles after a staged request, 1,300 after a drop, and one more symbol when a
+correction is already waiting.
+
+Operations are brought into use by sending symbols, and the whole status word,
+read through the TAP, is compared with the model at quiet points.
 
 Other checks in every run:
 
-* tone latency at most 11 cycles with ``east_ready`` high, and a whole 106a
-  symbol within 2,048 cycles when ``east_ready`` and ``west_valid`` stay high;
+* tone latency at most 11 cycles once ``east_ready`` has been high for 2,048
+  cycles (so that neither skid holds a backlog), and a whole 106a symbol within
+  2,048 cycles when ``east_ready`` and ``west_valid`` stay high;
 * ``west_ready`` low for at most 8 cycles before a first tone with
   ``east_ready`` high;
 * an east beat that is not taken stays offered and unchanged;
 * drop to corrected banks within 4,896 cycles (106a) or 58,750 (17a) with
   ``east_ready`` high and symbols back to back;
-* ``west_ready`` and ``east_valid`` at 0 from the first edge that samples
-  ``rst_n`` low until 2 cycles after it rises, and ``west_ready`` high within
-  24 cycles;
+* ``west_ready`` and ``east_valid`` at 0 from the third rising edge after
+  ``rst_n`` falls until 2 cycles after the reset has ended inside, and
+  ``west_ready`` high within 24 cycles after that; the TAP following ``tms``
+  from the third rising edge of ``tck`` after ``trst_n`` rises;
 * ``tdo`` at 0 outside Shift-IR and Shift-DR, the instruction register
   capturing 0101, and ``scan_out`` at 0 while ``test_mode`` is 0.
 
@@ -75,6 +86,9 @@ with full-scale and unit-size tones at fixed positions.
 
 Runs
 ----
+
+The last column names the rows of the design review that each run covers, F
+for the first review and S for the second.
 
 .. list-table::
    :header-rows: 1
@@ -89,42 +103,42 @@ Runs
        flow. Prints ``FIGURE symbol_cycles``, ``FIGURE tone_latency_cycles``
        and ``FIGURE drop_to_swap_cycles``, and the time windows of full load and
        of the correction.
-     - first 12
+     - F12
    * - ``idle``
      - Four lines in service, five quiet upstream symbols with the detectors
        running (run length 2), no west beats; energy exactly at the threshold,
        one below it, a count reset by a normal symbol, detectors off. No drop.
        Prints the idle window.
-     - first 3, 11
+     - F3, F11
    * - ``two_lines``
      - A leave of lines 2 and 3 in one request (first and second pass), then
        two lines in service. Prints the two-line window.
-     - first 11; second 4
+     - F11, S4
    * - ``mode17a``
      - ``MODE`` written with every partition out of service, line 3 joined
        alone, then lines 2 and 3, then all four in 17a; a detector drop in 17a.
-     - second 2
+     - S2
    * - ``staged``
      - Join, SRA, FRA, a partial load into a loaded row; refusal codes 1 to 6
        (code 3 in ``mbist``); a request and a load during a copy; a drop, then
        an SRA on one row; an SRA behind a correction cancelled by a drop; a
        copy under way cancelled by a drop.
-     - first 1, 5, 6, 8; second 3
+     - F1, F5, F6, F8, S3
    * - ``drops``
      - Two lines dropping together across a quiet symbol (run length 2), three
        lines in one symbol, one drop 12 tones before a swap window; each prints
        its drop-to-swap count.
-     - first 2, 3, 6
+     - F2, F3, F6
    * - ``merges``
      - A leave at a symbol boundary, then a detector drop 900 tones into the
        symbol (merged, or a second pass if the first still runs) and one 348
        tones before its end (not merged); each prints its count.
-     - first 2
+     - F2
    * - ``stalls``
      - ``east_ready`` one on one off with a correction running, random with
        west gaps and an SRA swapping between gapped symbols, two on one off with
        an SRA between back-to-back symbols, a 500-cycle stall inside a symbol.
-     - first 5, 7; second 1, 4
+     - F5, F7, S1, S4
    * - ``packets``
      - Unknown opcode, word counts of 0 and 513, a load past the end, stray
        beats, an unknown register address, loads cut by a header and by a tone,
@@ -136,7 +150,7 @@ Runs
        twelve SRAMs (done, fail map 0), loads and requests refused with code 3
        while it runs, rows unloaded after it (code 4), BIST refused during the
        first join and with lines in service.
-     - first 4, 6; second 6
+     - F4, F6, S6
    * - ``resets``
      - Random inputs before and during both resets at minimum length, with a
        west beat and a TAP scan in the first cycle after; ``rst_n`` alone
@@ -144,10 +158,9 @@ Runs
        handshake in steps of 8 cycles and over a BIST start; ``trst_n`` alone
        mid-BIST (BIST completes, no replay) and during a status request; both
        together mid-traffic.
-     - first 4; second 2, 5
+     - F4, S2, S5
 
-The first review's row 9 is covered by the model's own test, and row 10 by
-sign-off timing.
+Row F9 is covered by the model's own test, and row F10 by sign-off timing.
 
 Interpretations
 ---------------
@@ -164,6 +177,11 @@ bench.
   After a drop every loaded flag is clear, so a staged request before the
   acknowledge meets codes 2 and 4, and the bench expects 2.
 * A leave request is never refused.
+* Beats taken in the two cycles before the core's registers take a reset are
+  lost with the rest of the pipeline, and east beats may still leave in those
+  cycles.
+* A packet sees the effect of the register write just before it, so a load
+  whose header follows a ``DROP_ACK`` write in the next beat is accepted.
 * A drop that leaves one line or none changes the service mask at the next swap
   window, alone if a correction is still running.
 * In the correction, the exponent search covers both remaining coefficients of

@@ -2,7 +2,7 @@
 # One corner a session: with several corners loaded, every view gets the slow
 # corner's clock-to-output, which hides hold misses at the top.
 set corner $::env(VIEW_CORNER)
-set source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "3_place"}]
+set source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "3_6_place_repair_timing"}]
 read_db $::env(RESULTS_DIR)/$source.odb
 foreach library $::env([string toupper $corner]_LIB_FILES) {
     read_liberty $library

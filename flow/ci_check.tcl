@@ -1,6 +1,4 @@
-# CI CHECK
-# Runs on a placed database: the SDC read afresh with every error fatal, no
-# unconstrained endpoint, legal macros and every supply pin on the grid.
+# DATABASE
 source $::env(SCRIPTS_DIR)/load.tcl
 set failures 0
 proc fail {message} {
@@ -14,15 +12,21 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # CONSTRAINTS
-# An object query that matches nothing stops the read.
+# An object query in which any one pattern matches nothing stops the read.
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     rename ::$command ::ci_$command
     proc ::$command {args} [string map [list COMMAND $command] {
-        set found [ci_COMMAND {*}$args]
-        if {$found eq "" && "-quiet" ni $args} {
-            error "COMMAND $args matches nothing"
+        set patterns [lindex $args end]
+        set flags [lrange $args 0 end-1]
+        if {"-quiet" in $flags || "-of_objects" in $flags || "-filter" in $flags} {
+            return [ci_COMMAND {*}$args]
         }
-        return $found
+        foreach pattern $patterns {
+            if {[ci_COMMAND -quiet {*}$flags $pattern] eq ""} {
+                error "COMMAND $pattern matches nothing"
+            }
+        }
+        return [ci_COMMAND {*}$args]
     }]
 }
 if {[catch {read_sdc $::env(SDC_FILE)} message]} {

@@ -1,5 +1,4 @@
-# PHYSICAL FLOW
-# OpenROAD-flow-scripts for the partition and the top, with results under build/flow.
+# SETTINGS
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_BUILD ?= $(PROJECT_ROOT)/build/flow
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
@@ -23,27 +22,42 @@ $(KIT_VIEWS)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : "0.064"/' $< >$@
 
 .PHONY: line-synth line-floorplan line-gp line-place line-ci line-check line-views
-.PHONY: vpu-synth vpu-floorplan vpu-place vpu-check
+.PHONY: line-image vpu-synth vpu-floorplan vpu-place vpu-check vpu-image
 
 # PARTITION
 line-synth: $(SRAM_LIBS)
 	$(LINE_ORFS) synth
 
-line-floorplan: $(SRAM_LIBS)
+line-floorplan: $(SRAM_LIBS) $(LINE_RESULTS)/hooks.stamp
 	$(LINE_ORFS) floorplan
 
-line-gp: $(SRAM_LIBS)
+line-gp: $(SRAM_LIBS) $(LINE_RESULTS)/hooks.stamp
 	$(LINE_ORFS) $(LINE_RESULTS)/3_3_place_gp.odb
 
-line-place: $(SRAM_LIBS)
-	$(LINE_ORFS) place
+# ORFS does not track the hook scripts: a changed hook restarts the level at the floorplan.
+LINE_HOOKS = $(wildcard $(PROJECT_ROOT)/flow/vpu_line/*.tcl $(PROJECT_ROOT)/flow/*.tcl)
 
-# Fails on an unconstrained endpoint, an SDC error, an illegal macro or an open supply.
+$(LINE_RESULTS)/hooks.stamp: $(LINE_HOOKS)
+	mkdir -p $(LINE_RESULTS)
+	rm -f $(LINE_RESULTS)/2_1_floorplan.odb
+	touch $@
+
+# Detailed placement, then setup and hold repair on the placed database
+line-place: $(SRAM_LIBS) $(LINE_RESULTS)/hooks.stamp
+	$(LINE_ORFS) place_repair_timing
+
+# Fails on an unconstrained endpoint, an SDC error, an illegal macro or an open supply,
+# in the flow's constraints and in each sign-off mode.
+CI_MODES = flow func shift mbist
+
 line-ci: line-gp
-	$(LINE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/ci_check.tcl CHECK_ODB=3_3_place_gp.odb RUN_LOG_NAME_STEM=ci_check
+	for mode in $(CI_MODES); do \
+	    SIGNOFF_MODE=$$mode $(LINE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/ci_check.tcl \
+	        CHECK_ODB=3_3_place_gp.odb RUN_LOG_NAME_STEM=ci_check_$$mode || exit 1; \
+	done
 
 line-check: line-place
-	$(LINE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_floorplan.tcl CHECK_ODB=3_place.odb RUN_LOG_NAME_STEM=check_floorplan
+	$(LINE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_floorplan.tcl CHECK_ODB=3_6_place_repair_timing.odb RUN_LOG_NAME_STEM=check_floorplan
 
 # Timing views, one corner a session
 line-views: line-place
@@ -51,3 +65,39 @@ line-views: line-place
 	    $(LINE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/abstract.tcl VIEW_CORNER=$$corner \
 	        RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
+
+# Layout picture of the placed partition
+PLATFORM_VIEWS = $(FLOW_HOME)/platforms/ihp-sg13g2
+IMAGE_LEFS = $(PLATFORM_VIEWS)/lef/sg13g2_tech.lef,$(PLATFORM_VIEWS)/lef/sg13g2_stdcell.lef,$(PLATFORM_VIEWS)/lef/$(SRAM).lef
+IMAGE = klayout -zz -r $(PROJECT_ROOT)/flow/image.py -rd lyp=$(PLATFORM_VIEWS)/sg13g2.lyp
+
+line-image: line-place
+	$(LINE_ORFS) 3_6_place_repair_timing.odb.def
+	$(IMAGE) -rd lefs=$(IMAGE_LEFS) -rd def=$(LINE_RESULTS)/3_6_place_repair_timing.odb.def \
+	    -rd png=$(FLOW_BUILD)/vpu_line_placed.png
+
+# TOP
+TOP_HOOKS = $(wildcard $(PROJECT_ROOT)/flow/vpu/*.tcl $(PROJECT_ROOT)/flow/*.tcl)
+
+$(TOP_RESULTS)/hooks.stamp: $(TOP_HOOKS)
+	mkdir -p $(TOP_RESULTS)
+	rm -f $(TOP_RESULTS)/2_1_floorplan.odb
+	touch $@
+
+vpu-synth: $(SRAM_LIBS) line-views
+	$(TOP_ORFS) synth
+
+vpu-floorplan: $(SRAM_LIBS) line-views $(TOP_RESULTS)/hooks.stamp
+	$(TOP_ORFS) floorplan
+
+vpu-place: $(SRAM_LIBS) line-views $(TOP_RESULTS)/hooks.stamp
+	$(TOP_ORFS) place_repair_timing
+
+vpu-check: vpu-place
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_floorplan.tcl CHECK_ODB=3_6_place_repair_timing.odb RUN_LOG_NAME_STEM=check_floorplan
+
+# Layout picture of the placed top, with the partitions as their abstracts
+vpu-image: vpu-place
+	$(TOP_ORFS) 3_6_place_repair_timing.odb.def
+	$(IMAGE) -rd lefs=$(IMAGE_LEFS),$(LINE_RESULTS)/vpu_line.lef -rd def=$(TOP_RESULTS)/3_6_place_repair_timing.odb.def \
+	    -rd png=$(FLOW_BUILD)/vpu_placed.png

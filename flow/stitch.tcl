@@ -1,7 +1,8 @@
 # SCAN CHAINS
 # Scan flops are stitched by location after global placement. The core is cut into
 # strips, flops follow each strip west to east and the next one back, and the string
-# is cut into SCAN_CHAINS chains of equal length from scan_in[i] to scan_out[i].
+# is cut into SCAN_CHAINS chains of equal length, numbered from SCAN_FIRST, each from
+# scan_in[i] to scan_out[i].
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chains $::env(SCAN_CHAINS)
@@ -14,11 +15,13 @@ if {[info exists ::env(SCAN_SKIP)]} {
     set skip $::env(SCAN_SKIP)
 }
 set flops {}
+set skipped {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm Q] eq "NULL"} {
         continue
     }
     if {$skip ne "" && [string match $skip [$inst getName]]} {
+        lappend skipped $inst
         continue
     }
     lassign [$inst getLocation] x y
@@ -88,9 +91,58 @@ proc port_net {block name} {
     return [$bterm getNet]
 }
 
+# Drives a scan output port from a chain's last net in place of the tie low that the
+# RTL put there (and any port buffer after it). With SCAN_GATE the port is driven
+# through an AND with test_mode, so that it stays low outside test mode.
+proc finish_chain {block last port near} {
+    set out [port_net $block $port]
+    set driver [$out getFirstOutput]
+    while {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] ne "sg13g2_tielo"} {
+        set input [lindex [lmap iterm [[$driver getInst] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+        set out [$input getNet]
+        set driver [$out getFirstOutput]
+    }
+    if {$driver eq "NULL"} {
+        utl::error FLW 922 "$port is not tied low"
+    }
+    set tie [$driver getInst]
+    if {[llength [$out getITerms]] + [llength [$out getBTerms]] != 2} {
+        utl::error FLW 923 "The tie on $port drives more than the port"
+    }
+
+    if {[info exists ::env(SCAN_GATE)]} {
+        set name [string map {[ _ ] {}} "scan_gate_$port"]
+        set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] $name]
+        [$gate findITerm A] connect $last
+        [$gate findITerm B] connect [port_net $block test_mode]
+        set last [odb::dbNet_create $block $name]
+        [$gate findITerm X] connect $last
+        lassign [$near getLocation] x y
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+    }
+
+    foreach iterm [$out getITerms] {
+        if {[$iterm getInst] ne $tie} {
+            $iterm connect $last
+        }
+    }
+    foreach bterm [$out getBTerms] {
+        $bterm connect $last
+    }
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $out
+}
+
+# Chains of this level
+set first 0
+if {[info exists ::env(SCAN_FIRST)]} {
+    set first $::env(SCAN_FIRST)
+}
 set scan_enable [port_net $block scan_en]
 for {set chain 0} {$chain < $chains} {incr chain} {
-    set previous [port_net $block "scan_in\[$chain\]"]
+    set index [expr {$first + $chain}]
+    set previous [port_net $block "scan_in\[$index\]"]
     set members [lrange $order [lindex $cuts $chain] [expr {[lindex $cuts [expr {$chain + 1}]] - 1}]]
     foreach flop $members {
         [$flop findITerm SCE] connect $scan_enable
@@ -101,31 +153,46 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         }
         set previous [$q getNet]
     }
+    finish_chain $block $previous "scan_out\[$index\]" [lindex $members end]
+    puts "Scan chain $index: [llength $members] flops"
+}
 
-    # The scan output is tied low in the RTL: the tie and any port buffer after it go.
-    set out [port_net $block "scan_out\[$chain\]"]
-    set driver [$out getFirstOutput]
-    while {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] ne "sg13g2_tielo"} {
-        set input [lindex [lmap iterm [[$driver getInst] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
-        set out [$input getNet]
-        set driver [$out getFirstOutput]
+# Skipped flops hold their scan enable and scan data low.
+foreach inst $skipped {
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] "scan_tie_[$inst getId]"]
+    set low [odb::dbNet_create $block "scan_low_[$inst getId]"]
+    [$tie findITerm L_LO] connect $low
+    [$inst findITerm SCE] connect $low
+    [$inst findITerm SCD] connect $low
+    lassign [$inst getLocation] x y
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+}
+
+# Chains of hardened blocks
+# A block's scan_out[k] goes to the port scan_out[j] whose scan_in[j] feeds its scan_in[k].
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
     }
-    if {$driver eq "NULL"} {
-        utl::error FLW 922 "scan_out\[$chain\] is not tied low"
-    }
-    set tie [$driver getInst]
-    if {[llength [$out getITerms]] + [llength [$out getBTerms]] != 2} {
-        utl::error FLW 923 "The tie on scan_out\[$chain\] drives more than the port"
-    }
-    foreach iterm [$out getITerms] {
-        if {[$iterm getInst] ne $tie} {
-            $iterm connect $previous
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} {
+            continue
         }
+        set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            set net [[lindex [lmap term [[$driver getInst] getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0] getNet]
+        }
+        set port [lindex [$net getBTerms] 0]
+        if {$port eq "" || ![regexp {^scan_in\[(\d+)\]$} [$port getName] -> index]} {
+            utl::error FLW 924 "[$inst getName]/scan_in\[$bit\] comes from no scan input port"
+        }
+        set out [$inst findITerm "scan_out\[$bit\]"]
+        if {[$out getNet] eq "NULL"} {
+            $out connect [odb::dbNet_create $block "scan_[$inst getName]_$bit"]
+        }
+        finish_chain $block [$out getNet] "scan_out\[$index\]" $inst
+        puts "Scan chain $index: through [$inst getName]"
     }
-    foreach bterm [$out getBTerms] {
-        $bterm connect $previous
-    }
-    odb::dbInst_destroy $tie
-    odb::dbNet_destroy $out
-    puts "Scan chain $chain: [llength $members] flops"
 }

@@ -96,7 +96,7 @@ package vpu_model_pkg;
 
   // PRECODING
 
-  // Line i's output for one tone beat, {re[13:0], im[13:0]}
+  // Line i's output
   function automatic logic [27:0] precode_line(input int i, input logic [95:0] tones,
                                                input logic [63:0] word, input logic [3:0] service);
     longint sum_re;
@@ -137,14 +137,14 @@ package vpu_model_pkg;
 
   // CORRECTION AFTER A LEAVE
 
-  // round(w * 2^shift), rounding half up; a left shift is exact
+  // Scaling, rounding half up
   function automatic longint scale_round(input longint w, input int shift);
     if (shift >= 0)
       return w <<< shift;
     return (w + (longint'(1) <<< (-shift - 1))) >>> (-shift);
   endfunction
 
-  // Line i's new word after line k leaves, from its own word and line k's word
+  // Line i's word after line k leaves
   function automatic logic [63:0] correct_word(input int i, input int k,
                                                input logic [63:0] word_i, input logic [63:0] word_k);
     longint w_re[LINES];
@@ -199,7 +199,7 @@ package vpu_model_pkg;
       end
     end
 
-    // Pack the word; no fit saturates at exponent 0
+    // Pack the word
     result = 64'd0;
     result[63:60] = 4'(e_new);
     for (int j = 0; j < LINES; j++) begin
@@ -222,7 +222,7 @@ package vpu_model_pkg;
     return tone_re(tones, line) * tone_re(tones, line) + tone_im(tones, line) * tone_im(tones, line);
   endfunction
 
-  // Energy rule: E / 16 below the threshold is a low-energy symbol
+  // Energy rule
   function automatic bit energy_low(input longint energy, input logic [31:0] threshold);
     return (energy >>> 4) < longint'({32'd0, threshold});
   endfunction
@@ -279,7 +279,7 @@ package vpu_model_pkg;
     return 0;
   endfunction
 
-  // Known answers, then random words against the real-valued matrix update
+  // Model self-test
   function automatic int self_test(input int unsigned seed);
     int errors;
     int unsigned state;
@@ -308,7 +308,7 @@ package vpu_model_pkg;
 
     errors = 0;
 
-    // Rounding half up, one product of 0.5
+    // Rounding ties
     errors += check_precode("tie up", 0, pack_tones(100, -50, 1, -1, 0, 0, 0, 0),
                             pack_word(0, 256, 0, 0, 0, 0, 0), 4'b0011, 101, -50);
     errors += check_precode("tie down", 0, pack_tones(100, -50, -1, 1, 0, 0, 0, 0),
@@ -316,45 +316,45 @@ package vpu_model_pkg;
     errors += check_precode("half", 1, pack_tones(200, 100, -50, 7, 0, 0, 0, 0),
                             pack_word(0, 256, 0, 0, 0, 0, 0), 4'b0011, 50, 57);
 
-    // Complex product, exponent 3
+    // Complex product
     errors += check_precode("complex", 2, pack_tones(1000, 0, 0, 0, 0, 0, 0, 0),
                             pack_word(3, 100, -200, 0, 0, 0, 0), 4'b0101, 24, -49);
 
-    // Saturation at both ends
+    // Saturation
     errors += check_precode("saturate high", 3, pack_tones(2047, 2047, 2047, 2047, 2047, 2047, 2047, 2047),
                             pack_word(0, 511, 511, 511, 511, 511, 511), 4'b1111, 2047, 8191);
     errors += check_precode("saturate low", 3, pack_tones(-2048, -2048, -2048, -2048, -2048, -2048, -2048, -2048),
                             pack_word(0, 511, 511, 511, 511, 511, 511), 4'b1111, -2048, -8192);
 
-    // Isolation and an out-of-service line
+    // Isolation
     errors += check_precode("isolated", 0, pack_tones(5, 6, 2000, 2000, 2000, 2000, 2000, 2000),
                             pack_word(0, 511, 511, 511, 511, 511, 511), 4'b0001, 5, 6);
     errors += check_precode("out of service", 0, pack_tones(5, 6, 0, 0, 0, 0, 0, 0),
                             pack_word(0, 0, 0, 0, 0, 0, 0), 4'b1110, 0, 0);
 
-    // Line 0 after line 1 leaves: W_2 = 100 * 512, W_3 = -256 * 256
+    // Correction known answer
     word_i = pack_word(0, 256, 0, 100, 0, 0, 0);
     word_k = pack_word(0, 256, 0, 0, 0, 256, 0);
     result = correct_word(0, 1, word_i, word_k);
     errors += check_word("correction", result, pack_word(2, 0, 0, 400, 0, -512, 0));
 
-    // Both results zero give exponent 15
+    // All-zero word
     result = correct_word(2, 0, 64'd0, 64'd0);
     errors += check_word("zero", result, {4'd15, 60'd0});
 
-    // Saturation when no exponent fits
+    // No exponent fits
     word_i = pack_word(0, -512, 0, 511, 0, 511, 0);
     word_k = pack_word(0, 511, 0, 511, 0, 511, 0);
     result = correct_word(1, 0, word_i, word_k);
     errors += check_word("no fit", result, pack_word(0, 0, 0, 511, 0, 511, 0));
 
-    // Exponent raised for a small result, with a rounding tie
+    // Small result
     word_i = pack_word(2, 3, -2, 0, 0, 0, 0);
     word_k = pack_word(2, 0, 0, 0, 0, 0, 0);
     result = correct_word(0, 2, word_i, word_k);
     errors += check_word("raise", result, pack_word(9, 384, -256, 0, 0, 0, 0));
 
-    // Random words against C_ij - C_ik C_kj and against the exact row update
+    // Random words
     state = seed | 1;
     for (int trial = 0; trial < 400; trial++) begin
       for (int part = 0; part < 2; part++) begin

@@ -35,6 +35,7 @@ module vpu_collar (
   logic       compare_one;
   logic [63:0] capture;
   logic       mismatch;
+  logic       reset_held;            // reset seen at the previous edge
 
   // CLOCK GATE
   assign collar_enable = !rst_n || bist_mode || bist_enable || bist_ready || settle;
@@ -50,13 +51,21 @@ module vpu_collar (
   // Every access is blocked from the cycle in which bist_mode first differs
   // until the cycle after A_BIST_EN has followed it, as the macro requires.
   assign switching = (bist_mode != bist_enable) || settle;
-  assign functional_open = !bist_enable && !switching;
-  assign bist_open = bist_enable && !switching;
+  assign functional_open = rst_n && !bist_enable && !switching;
+  assign bist_open = rst_n && bist_enable && !switching;
+
+  // A reset in the middle of a BIST run blocks every access first and drops
+  // A_BIST_EN one edge later, so the macro's rule holds through the reset too.
+  always_ff @(posedge clk_collar) begin
+    reset_held <= !rst_n;
+  end
 
   always_ff @(posedge clk_collar) begin
     if (!rst_n) begin
-      bist_enable <= 1'b0;
-      settle <= 1'b0;
+      if (reset_held) begin
+        bist_enable <= 1'b0;
+      end
+      settle <= 1'b1;
       bist_ready <= 1'b0;
     end else begin
       if (settle) begin

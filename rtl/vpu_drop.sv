@@ -72,16 +72,18 @@ module vpu_drop (
   assign magnitude_re = tone_data[22:12] ^ {11{sign_re}};
   assign magnitude_im = tone_data[10:0] ^ {11{sign_im}};
 
+  // Row i of y^2 for y[i] = 1: the bit y[i] at 2^(2i) and the products with
+  // every higher bit at twice their weight.
+  function automatic logic [23:0] fold(input logic [10:0] magnitude, input int i);
+    return (24'(magnitude >> (i + 1)) << (2 * i + 2)) | (24'd1 << (2 * i));
+  endfunction
+
   always_comb begin
     power_sum = 24'(sign_re ? {magnitude_re, 1'b1} : 12'd0)
               + 24'(sign_im ? {magnitude_im, 1'b1} : 12'd0);
     for (int i = 0; i < 11; i++) begin
-      if (magnitude_re[i]) begin
-        power_sum = power_sum + ((24'(magnitude_re >> (i + 1)) << (2 * i + 2)) | (24'd1 << (2 * i)));
-      end
-      if (magnitude_im[i]) begin
-        power_sum = power_sum + ((24'(magnitude_im >> (i + 1)) << (2 * i + 2)) | (24'd1 << (2 * i)));
-      end
+      power_sum = power_sum + (magnitude_re[i] ? fold(magnitude_re, i) : 24'd0);
+      power_sum = power_sum + (magnitude_im[i] ? fold(magnitude_im, i) : 24'd0);
     end
   end
 

@@ -1,6 +1,6 @@
 // Precoder partition of one line, hardened once and placed four times.
 module vpu_line #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic        clk_core,
   input  logic        rst_n,
@@ -49,6 +49,7 @@ module vpu_line #(
   logic [3:0]  service;
   logic        mode_17a;
   logic        refetch;
+  logic        starting;                // first cycle after a reset
   logic [2:0]  op;
   logic [1:0]  leaving_line;
   logic        word_valid;
@@ -79,7 +80,11 @@ module vpu_line #(
   assign scan_out = 2'b00;
 
   // ROOT CLOCK GATE
+  // Besides the conditions of the specification, the registered copies of
+  // ctl_op and row_in_valid and every read or correction still in flight keep
+  // the gate open until they drain.
   assign root_enable = !rst_n
+    || starting
     || service[line_number]
     || ctl_op != 3'd0
     || op != 3'd0
@@ -108,13 +113,15 @@ module vpu_line #(
   end
 
   // A new bank select reads group 0 of the new active bank, and so does the
-  // end of a reset.
+  // end of a reset. That read waits for the second cycle after the reset,
+  // because the collars hold both SRAM ports closed in the first.
   always_ff @(posedge clk_line) begin
     if (!rst_n) begin
       bank_active <= 1'b0;
       service <= 4'd0;
       mode_17a <= 1'b0;
-      refetch <= 1'b1;
+      refetch <= 1'b0;
+      starting <= 1'b1;
       op <= 3'd0;
       leaving_line <= 2'd0;
       word_valid <= 1'b0;
@@ -129,7 +136,8 @@ module vpu_line #(
       bank_active <= bank_sel;
       service <= cfg_service;
       mode_17a <= cfg_mode_17a;
-      refetch <= ctl_refetch || (bank_sel != bank_active);
+      refetch <= ctl_refetch || (bank_sel != bank_active) || starting;
+      starting <= 1'b0;
       op <= ctl_op;
       leaving_line <= ctl_line;
       word_valid <= ctl_word_valid;

@@ -199,6 +199,8 @@ module vpu_line_fetch (
     end
   end
 
+  // The row bus leaves through the read register of the bank that was read,
+  // behind a multiplexer whose select holds for a whole pass.
   assign own_addr = row_out_addr;
   assign own_word = command_ready_bank ? data_b : data_a;
   assign row_out_data = own_word;

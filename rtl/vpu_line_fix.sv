@@ -1,6 +1,6 @@
 // Correction engine of one partition: rebuilds a coefficient word after a leave.
 module vpu_line_fix #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -22,11 +22,12 @@ module vpu_line_fix #(
 
   localparam logic [2:0] OP_FIRST_TARGET = 3'd3;
   localparam logic [2:0] OP_SECOND_TARGET = 3'd5;
-  localparam int CONTEXT_DEPTH = (LANES == 2) ? 2 : 3;
+  localparam int CONTEXT_DEPTH = (LANES == 2) ? 4 : 5;
 
   logic               clk_own1;
   logic               clk_own2;
   logic               clk_normalize;
+  logic               clk_shift;
   logic               clk_result;
 
   logic               target_role;
@@ -48,19 +49,21 @@ module vpu_line_fix #(
   logic [19:0]        lane_toward_line [LANES];
   logic [19:0]        lane_leaving_toward [LANES];
   logic               lane_out_valid [LANES];
+  logic               lane_busy [LANES];
   logic signed [34:0] lane_re [LANES];
   logic signed [34:0] lane_im [LANES];
 
-  logic               context_valid [CONTEXT_DEPTH + 1];
-  logic [8:0]         context_addr [CONTEXT_DEPTH + 1];
-  logic [5:0]         context_shift [CONTEXT_DEPTH + 1];
+  logic [5:0]         start_shift;
+  logic               context_valid [CONTEXT_DEPTH];
+  logic [8:0]         context_addr [CONTEXT_DEPTH];
+  logic [5:0]         context_shift [CONTEXT_DEPTH];
 
   logic               pair_valid;
   logic signed [34:0] pair_part [4];
 
   logic               normal_valid;
   logic signed [34:0] normal_part [4];
-  logic signed [6:0]  normal_shift;
+  logic [5:0]         normal_window;       // lowest bit of the part kept after the shift
   logic [3:0]         normal_exponent;
   logic [8:0]         normal_addr;
 
@@ -71,20 +74,25 @@ module vpu_line_fix #(
   logic signed [6:0]  shift_high;
   logic signed [6:0]  shift_chosen;
 
-  logic [5:0]         window;              // lowest bit of the shifted part
+  logic               shifted_valid;
+  logic signed [12:0] shifted [4];
+  logic               shifted_near [4];
+  logic               shifted_middle [4];
+  logic               shifted_negative [4];
+  logic [3:0]         shifted_exponent;
+  logic [8:0]         shifted_addr;
+
   logic [33:0]        above_mask;
   logic [57:0]        extended [4];        // part with sign and seven zero bits below
   logic signed [12:0] truncated [4];       // part shifted right by n - 1
   logic signed [12:0] value_near [4];      // rounded at shift n
   logic signed [12:0] value_middle [4];    // rounded at shift n + 1
   logic signed [12:0] value_far [4];       // rounded at shift n + 2
-  logic signed [12:0] saturated [4];
-  logic [9:0]         saturated_value [4];
   logic               part_wide [4];
-  logic               any_wide;
+  logic               part_near [4];
+  logic               part_middle [4];
   logic               fits_near;
   logic               fits_middle;
-  logic               saturate;
   logic [9:0]         part_value [4];
   logic [3:0]         new_exponent;
   logic [63:0]        new_word;
@@ -223,29 +231,37 @@ module vpu_line_fix #(
       .leaving_exponent    (row_data[63:60]),
       .out_valid           (lane_out_valid[lane]),
       .out_re              (lane_re[lane]),
-      .out_im              (lane_im[lane])
+      .out_im              (lane_im[lane]),
+      .busy                (lane_busy[lane])
     );
   end
 
   // CONTEXT
   // Address and 9 + e_i + e_k travel beside the lanes to the normalization.
-  assign context_valid[0] = start;
-  assign context_addr[0] = own2_addr;
-  assign context_shift[0] = 6'd9 + 6'(own2_word[63:60]) + 6'(row_data[63:60]);
+  assign start_shift = 6'd9 + 6'(own2_word[63:60]) + 6'(row_data[63:60]);
 
-  for (genvar stage = 0; stage < CONTEXT_DEPTH; stage++) begin : g_context
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        context_valid[stage + 1] <= 1'b0;
-      end else begin
-        context_valid[stage + 1] <= context_valid[stage];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage < CONTEXT_DEPTH; stage++) begin
+        context_valid[stage] <= 1'b0;
+      end
+    end else begin
+      context_valid[0] <= start;
+      for (int stage = 1; stage < CONTEXT_DEPTH; stage++) begin
+        context_valid[stage] <= context_valid[stage - 1];
       end
     end
+  end
 
-    always_ff @(posedge clk) begin
-      if (context_valid[stage]) begin
-        context_addr[stage + 1] <= context_addr[stage];
-        context_shift[stage + 1] <= context_shift[stage];
+  always_ff @(posedge clk) begin
+    if (start) begin
+      context_addr[0] <= own2_addr;
+      context_shift[0] <= start_shift;
+    end
+    for (int stage = 1; stage < CONTEXT_DEPTH; stage++) begin
+      if (context_valid[stage - 1]) begin
+        context_addr[stage] <= context_addr[stage - 1];
+        context_shift[stage] <= context_shift[stage - 1];
       end
     end
   end
@@ -268,7 +284,7 @@ module vpu_line_fix #(
         leading = 7'(q) - 7'sd9;
       end
     end
-    shift_high = signed'({1'b0, context_shift[CONTEXT_DEPTH]});
+    shift_high = signed'({1'b0, context_shift[CONTEXT_DEPTH - 1]});
     shift_low = shift_high - 7'sd15;
     if (leading < shift_low) begin
       shift_chosen = shift_low;
@@ -295,73 +311,94 @@ module vpu_line_fix #(
   );
 
   always_ff @(posedge clk_normalize) begin
-    normal_part <= pair_part;
-    normal_shift <= shift_chosen;
+    for (int p = 0; p < 4; p++) begin
+      normal_part[p] <= pair_part[p];
+    end
+    normal_window <= 6'(shift_chosen + 7'sd6);
     normal_exponent <= 4'(shift_high - shift_chosen);
-    normal_addr <= context_addr[CONTEXT_DEPTH];
+    normal_addr <= context_addr[CONTEXT_DEPTH - 1];
   end
 
-  // SHIFT, ROUND, SATURATE
-  // A part wider than the start shift plus one can only occur at exponent 0,
-  // and is saturated by its sign.
-  assign window = 6'(normal_shift + 7'sd6);
-
+  // SHIFT
+  // Each part is shifted right by n - 1, n being the start shift, and checked
+  // against the ten-bit range after rounding at n and at n + 1.
   always_comb begin
-    any_wide = 1'b0;
-    fits_near = 1'b1;
-    fits_middle = 1'b1;
     for (int q = 0; q < 34; q++) begin
-      above_mask[q] = 7'(q) >= normal_shift + 7'sd10;
+      above_mask[q] = 6'(q) >= normal_window + 6'd4;
     end
     for (int p = 0; p < 4; p++) begin
       extended[p] = {{16{normal_part[p][34]}}, normal_part[p], 7'd0};
-      truncated[p] = signed'(extended[p][window +: 13]);
-      value_near[p] = (truncated[p] + 13'sd1) >>> 1;
-      value_middle[p] = ((truncated[p] >>> 1) + 13'sd1) >>> 1;
-      value_far[p] = ((truncated[p] >>> 2) + 13'sd1) >>> 1;
+      truncated[p] = signed'(extended[p][normal_window +: 13]);
       part_wide[p] = |((normal_part[p][33:0] ^ normal_part[p][34:1]) & above_mask);
-      any_wide = any_wide | part_wide[p];
-      fits_near = fits_near && value_near[p] >= -13'sd512 && value_near[p] <= 13'sd511;
-      fits_middle = fits_middle && value_middle[p] >= -13'sd512 && value_middle[p] <= 13'sd511;
+      part_near[p] = !part_wide[p] && truncated[p] >= -13'sd1025 && truncated[p] <= 13'sd1022;
+      part_middle[p] = !part_wide[p] && truncated[p] >= -13'sd2050 && truncated[p] <= 13'sd2045;
     end
-    fits_near = fits_near && !any_wide;
-    fits_middle = fits_middle && !any_wide;
-    saturate = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shifted_valid <= 1'b0;
+    end else begin
+      shifted_valid <= normal_valid;
+    end
+  end
+
+  vpu_icg u_shift_gate (
+    .clk       (clk),
+    .enable    (normal_valid),
+    .test_mode (test_mode),
+    .gclk      (clk_shift)
+  );
+
+  always_ff @(posedge clk_shift) begin
+    for (int p = 0; p < 4; p++) begin
+      shifted[p] <= truncated[p];
+      shifted_near[p] <= part_near[p];
+      shifted_middle[p] <= part_middle[p];
+      shifted_negative[p] <= normal_part[p][34];
+    end
+    shifted_exponent <= normal_exponent;
+    shifted_addr <= normal_addr;
+  end
+
+  // ROUND AND SATURATE
+  // A part that fits at no allowed shift is saturated by its sign, which also
+  // covers a part too wide for the shifted window.
+  always_comb begin
+    fits_near = 1'b1;
+    fits_middle = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      fits_near = fits_near && shifted_near[p];
+      fits_middle = fits_middle && shifted_middle[p];
+      value_near[p] = (shifted[p] + 13'sd1) >>> 1;
+      value_middle[p] = ((shifted[p] >>> 1) + 13'sd1) >>> 1;
+      value_far[p] = ((shifted[p] >>> 2) + 13'sd1) >>> 1;
+    end
     if (fits_near) begin
-      new_exponent = normal_exponent;
+      new_exponent = shifted_exponent;
       for (int p = 0; p < 4; p++) begin
         part_value[p] = value_near[p][9:0];
       end
-    end else if (fits_middle && normal_exponent != 4'd0) begin
-      new_exponent = normal_exponent - 4'd1;
+    end else if (fits_middle && shifted_exponent != 4'd0) begin
+      new_exponent = shifted_exponent - 4'd1;
       for (int p = 0; p < 4; p++) begin
         part_value[p] = value_middle[p][9:0];
       end
-    end else if (normal_exponent > 4'd1) begin
-      new_exponent = normal_exponent - 4'd2;
+    end else if (shifted_exponent > 4'd1) begin
+      new_exponent = shifted_exponent - 4'd2;
       for (int p = 0; p < 4; p++) begin
         part_value[p] = value_far[p][9:0];
       end
     end else begin
-      saturate = 1'b1;
       new_exponent = 4'd0;
       for (int p = 0; p < 4; p++) begin
-        part_value[p] = 10'd0;
-      end
-    end
-    for (int p = 0; p < 4; p++) begin
-      saturated[p] = (normal_exponent == 4'd0) ? value_near[p] : value_middle[p];
-      if (part_wide[p]) begin
-        saturated_value[p] = normal_part[p][34] ? 10'h200 : 10'h1ff;
-      end else if (saturated[p] > 13'sd511) begin
-        saturated_value[p] = 10'h1ff;
-      end else if (saturated[p] < -13'sd512) begin
-        saturated_value[p] = 10'h200;
-      end else begin
-        saturated_value[p] = saturated[p][9:0];
-      end
-      if (saturate) begin
-        part_value[p] = saturated_value[p];
+        if (shifted_exponent == 4'd0 && shifted_near[p]) begin
+          part_value[p] = value_near[p][9:0];
+        end else if (shifted_exponent == 4'd1 && shifted_middle[p]) begin
+          part_value[p] = value_middle[p][9:0];
+        end else begin
+          part_value[p] = shifted_negative[p] ? 10'h200 : 10'h1ff;
+        end
       end
     end
     new_word = 64'd0;
@@ -374,28 +411,28 @@ module vpu_line_fix #(
     if (!rst_n) begin
       fixed_valid <= 1'b0;
     end else begin
-      fixed_valid <= normal_valid;
+      fixed_valid <= shifted_valid;
     end
   end
 
   vpu_icg u_result_gate (
     .clk       (clk),
-    .enable    (normal_valid),
+    .enable    (shifted_valid),
     .test_mode (test_mode),
     .gclk      (clk_result)
   );
 
   always_ff @(posedge clk_result) begin
-    fixed_addr <= normal_addr;
+    fixed_addr <= shifted_addr;
     fixed_word <= new_word;
   end
 
   always_comb begin
-    busy = own1_valid || own2_valid || pair_valid || normal_valid || fixed_valid;
+    busy = own1_valid || own2_valid || pair_valid || normal_valid || shifted_valid || fixed_valid;
     for (int lane = 0; lane < LANES; lane++) begin
-      busy = busy || lane_valid[lane] || lane_out_valid[lane];
+      busy = busy || lane_valid[lane] || lane_busy[lane];
     end
-    for (int stage = 1; stage <= CONTEXT_DEPTH; stage++) begin
+    for (int stage = 0; stage < CONTEXT_DEPTH; stage++) begin
       busy = busy || context_valid[stage];
     end
   end

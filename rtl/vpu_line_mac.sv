@@ -26,17 +26,22 @@ module vpu_line_mac (
 
   logic              valid1;
   logic              first1;
-  logic [95:0]       tone1;
+  logic [23:0]       own1;
+  logic [23:0]       other1 [3];
   logic [63:0]       coefficient;
 
   logic              valid2;
   logic              first2;
   logic [23:0]       own2;
   logic [3:0]        exponent2;
-  logic signed [21:0] product_rr [3];
-  logic signed [21:0] product_ii [3];
-  logic signed [21:0] product_ri [3];
-  logic signed [21:0] product_ir [3];
+  logic signed [15:0] high_rr [3];         // mantissa times tone bits [11:6]
+  logic signed [15:0] high_ii [3];
+  logic signed [15:0] high_ri [3];
+  logic signed [15:0] high_ir [3];
+  logic signed [15:0] low_rr [3];          // mantissa times tone bits [5:0]
+  logic signed [15:0] low_ii [3];
+  logic signed [15:0] low_ri [3];
+  logic signed [15:0] low_ir [3];
 
   logic              valid3;
   logic              first3;
@@ -54,10 +59,13 @@ module vpu_line_mac (
   logic [23:0]       own_tone;
   logic [23:0]       other_tone [3];
   logic [2:0]        other_service;
+  logic [2:0]        other_service_next;
   logic signed [9:0]  mantissa_re [3];
   logic signed [9:0]  mantissa_im [3];
-  logic signed [11:0] operand_re [3];
-  logic signed [11:0] operand_im [3];
+  logic signed [5:0]  operand_re_high [3];
+  logic signed [5:0]  operand_im_high [3];
+  logic signed [6:0]  operand_re_low [3];
+  logic signed [6:0]  operand_im_low [3];
   logic signed [24:0] sum_re;
   logic signed [24:0] sum_im;
   logic signed [18:0] total_re;
@@ -138,47 +146,69 @@ module vpu_line_mac (
   );
 
   // INPUT STAGE
+  // Coefficient field p belongs to the p-th other line in ascending order. The
+  // line number is static, so the tones are sorted ahead of the input register.
+  always_comb begin
+    own_tone = in_data[24 * line_number +: 24];
+    for (int p = 0; p < 3; p++) begin
+      if (p < int'(line_number)) begin
+        other_tone[p] = in_data[24 * p +: 24];
+        other_service_next[p] = service[p];
+      end else begin
+        other_tone[p] = in_data[24 * (p + 1) +: 24];
+        other_service_next[p] = service[p + 1];
+      end
+    end
+  end
+
   always_ff @(posedge clk_input) begin
-    tone1 <= in_data;
+    own1 <= own_tone;
+    for (int p = 0; p < 3; p++) begin
+      other1[p] <= other_tone[p];
+    end
   end
 
   always_ff @(posedge clk_coefficient) begin
     coefficient <= next_coefficient;
   end
 
-  // Coefficient field p belongs to the p-th other line in ascending order.
-  always_comb begin
-    own_tone = tone1[24 * line_number +: 24];
-    for (int p = 0; p < 3; p++) begin
-      if (p < int'(line_number)) begin
-        other_tone[p] = tone1[24 * p +: 24];
-        other_service[p] = service[p];
-      end else begin
-        other_tone[p] = tone1[24 * (p + 1) +: 24];
-        other_service[p] = service[p + 1];
-      end
+  // The service state changes only with no tone in the first stages, so its
+  // sorted copy follows it one cycle later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      other_service <= 3'd0;
+    end else begin
+      other_service <= other_service_next;
     end
   end
 
   // MULTIPLY 1
-  // Tones of lines out of service are forced to zero ahead of the multipliers.
+  // Each product is split at tone bit 6 and its halves are added in the
+  // second stage. Tones of lines out of service are forced to zero ahead of
+  // the multipliers.
   always_comb begin
     for (int p = 0; p < 3; p++) begin
       mantissa_re[p] = coefficient[20 * p + 10 +: 10];
       mantissa_im[p] = coefficient[20 * p +: 10];
-      operand_re[p] = other_service[p] ? other_tone[p][23:12] : 12'd0;
-      operand_im[p] = other_service[p] ? other_tone[p][11:0] : 12'd0;
+      operand_re_high[p] = other_service[p] ? other1[p][23:18] : 6'd0;
+      operand_im_high[p] = other_service[p] ? other1[p][11:6] : 6'd0;
+      operand_re_low[p] = other_service[p] ? {1'b0, other1[p][17:12]} : 7'd0;
+      operand_im_low[p] = other_service[p] ? {1'b0, other1[p][5:0]} : 7'd0;
     end
   end
 
   always_ff @(posedge clk_multiply1) begin
-    own2 <= own_tone;
+    own2 <= own1;
     exponent2 <= coefficient[63:60];
     for (int p = 0; p < 3; p++) begin
-      product_rr[p] <= mantissa_re[p] * operand_re[p];
-      product_ii[p] <= mantissa_im[p] * operand_im[p];
-      product_ri[p] <= mantissa_re[p] * operand_im[p];
-      product_ir[p] <= mantissa_im[p] * operand_re[p];
+      high_rr[p] <= mantissa_re[p] * operand_re_high[p];
+      high_ii[p] <= mantissa_im[p] * operand_im_high[p];
+      high_ri[p] <= mantissa_re[p] * operand_im_high[p];
+      high_ir[p] <= mantissa_im[p] * operand_re_high[p];
+      low_rr[p] <= mantissa_re[p] * operand_re_low[p];
+      low_ii[p] <= mantissa_im[p] * operand_im_low[p];
+      low_ri[p] <= mantissa_re[p] * operand_im_low[p];
+      low_ir[p] <= mantissa_im[p] * operand_re_low[p];
     end
   end
 
@@ -187,8 +217,8 @@ module vpu_line_mac (
     own3 <= own2;
     exponent3 <= exponent2;
     for (int p = 0; p < 3; p++) begin
-      complex_re[p] <= 23'(product_rr[p]) - 23'(product_ii[p]);
-      complex_im[p] <= 23'(product_ri[p]) + 23'(product_ir[p]);
+      complex_re[p] <= ((23'(high_rr[p]) - 23'(high_ii[p])) <<< 6) + 23'(low_rr[p]) - 23'(low_ii[p]);
+      complex_im[p] <= ((23'(high_ri[p]) + 23'(high_ir[p])) <<< 6) + 23'(low_ri[p]) + 23'(low_ir[p]);
     end
   end
 

@@ -27,7 +27,7 @@ module vpu_mbist (
   } state_t;
 
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
-  localparam logic [3:0] DRAIN_CYCLES = 4'd12;
+  localparam logic [3:0] DRAIN_CYCLES = 4'd12;   // last compare lands after 4 to 6
 
   state_t      state;
   logic        clk_bist;

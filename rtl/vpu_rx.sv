@@ -47,10 +47,11 @@ module vpu_rx (
   end
 
   // DETECTOR CLOCK GATES
-  // A detector is clocked for each beat and the three edges after it, which
-  // carry the beat through the square, the sum and the drop pulse. Beats after
-  // the first of a quiet symbol are not clocked at all: the detector keeps the
-  // symbol open until the next first beat, and a quiet symbol is ignored.
+  // A detector is clocked at each beat and at the three edges after it, which
+  // take the beat through the sum, the run count and the end of the drop
+  // pulse. Beats after the first of a quiet symbol get no edge at all. The
+  // detector then keeps that symbol open until the next first beat, which
+  // changes no outcome because a quiet symbol is ignored.
   assign active = monitor & {4{drop_run != 4'd0}};
 
   always_ff @(posedge clk_core) begin

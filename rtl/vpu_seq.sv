@@ -55,7 +55,7 @@ module vpu_seq (
 
   // Must equal the default of LANES in vpu_line, which is the value hardened
   // into every partition; it sets the word command rate of a first pass.
-  localparam int LANES = 2;
+  localparam int LANES = 1;
 
   localparam logic [1:0] OP_JOIN = 2'd0;
   localparam logic [1:0] OP_LEAVE = 2'd3;

@@ -9,18 +9,21 @@ module vpu_tb;
   localparam int DETECT_LATENCY = 2;           // receive tap register, then the detector's pulse register
   localparam longint DROP_BOUND_106A = 4896;
   localparam longint DROP_BOUND_17A = 58750;
+  localparam longint PASS_MIN = 512;
   localparam longint PASS_MAX = 1300;
+  localparam int MERGE_TONES = 1100;
   localparam longint COPY_MAX = 700;
   localparam longint SWAP_SLACK = 32;
   localparam int FIRST_HOLD_LIMIT = 12;
   localparam int READY_RISE_LIMIT = 24;
   localparam int RESET_CLEAR_CYCLES = 2;
+  localparam int RESET_DELAY = 2;              // synchronizer: registers take a reset at the third edge
+  localparam int TAP_RESET_DELAY = 2;          // TAP follows tms from the third tck edge after trst_n rises
   localparam int CORE_RESET_CYCLES = 16;
   localparam int TAP_RESET_CYCLES = 4;
   localparam real TCK_PERIOD_NS = 80.0;
   localparam logic [31:0] THRESHOLD = 32'd2048;
   localparam int ERROR_PRINT_LIMIT = 40;
-  localparam int ERROR_STOP_LIMIT = 200;
 
   // Receive tap line contents
   localparam logic [2:0] RX_NORMAL = 3'd0;
@@ -72,14 +75,15 @@ module vpu_tb;
   } expect_t;
 
   typedef struct packed {
-    logic [31:0]     uid;
     logic [3:0]      service;
     logic [3:0][7:0] version;
     logic            skippable;
+    logic            never;                  // merged away, never in use
     logic            staged;
     logic [3:0]      rows;
     logic            ready_known;
     logic [63:0]     ready_by;
+    logic [63:0]     created;
   } config_t;
 
   typedef struct packed {
@@ -154,6 +158,7 @@ module vpu_tb;
   longint      cycle;
   longint      watchdog_cycles;
   int          errors;
+  int          printed;
   bit          bench_active;
   bit          tck_enable;
   bit          drive_enable;
@@ -163,6 +168,8 @@ module vpu_tb;
   west_beat_t  west_queue[$];
   west_beat_t  west_offer;
   bit          west_offering;
+  int          config_pushed;
+  int          config_taken;
   longint      west_wait;
 
   // Receive tap driver
@@ -192,7 +199,7 @@ module vpu_tb;
   bit          east_open;
   longint      east_first_edge;
   longint      east_west_edge;
-  bit          east_failed;
+  int          east_symbol;
   int          east_mismatches;
   int          candidate_count;
   int          candidate_index[MAX_CANDIDATES];
@@ -210,13 +217,11 @@ module vpu_tb;
   longint      max_drop_to_swap;
   int          drops_measured;
   bit          drop_bound_check;
-  longint      last_drop_to_swap;
 
   // MODEL STATE
   logic [63:0] bank_store[VERSIONS][GROUPS];
   int          next_version;
   config_t     configs[$];
-  int          next_uid;
   drop_event_t drop_events[$];
 
   logic [63:0] staging[LINES][GROUPS];
@@ -256,6 +261,7 @@ module vpu_tb;
 
   // TAP state
   int          tap_state;
+  int          tap_hold;
   bit          tap_checks;
   logic [3:0]  tap_instruction;
 
@@ -274,13 +280,9 @@ module vpu_tb;
   // REPORTING
   function automatic void fail(input string message);
     errors++;
-    if (errors <= ERROR_PRINT_LIMIT)
+    if (printed < ERROR_PRINT_LIMIT)
       $display("ERROR cycle %0d: %s", cycle, message);
-    if (errors == ERROR_STOP_LIMIT) begin
-      $display("stopping after %0d errors", errors);
-      $display("BENCH FAIL");
-      $finish;
-    end
+    printed++;
   endfunction
 
   // CLOCKS
@@ -332,7 +334,7 @@ module vpu_tb;
     return 0;
   endfunction
 
-  // Lines in service at the sequencer, dropping lines excluded
+  // Sequencer's service mask
   function automatic logic [3:0] sequencer_service();
     for (int index = configs.size() - 1; index >= 0; index--)
       if (!configs[index].staged || index == 0)
@@ -361,8 +363,6 @@ module vpu_tb;
   function automatic void model_reset();
     config_t initial_config;
     initial_config = '0;
-    initial_config.uid = next_uid;
-    next_uid++;
     configs.delete();
     configs.push_back(initial_config);
     drop_events.delete();
@@ -387,7 +387,7 @@ module vpu_tb;
     previous_stalled = 0;
   endfunction
 
-  // Drops whose line the committed service no longer holds
+  // Drops resolved by a commit
   function automatic void resolve_drops(input bit measured, input longint swap_edge);
     drop_event_t remaining[$];
     longint count;
@@ -400,7 +400,6 @@ module vpu_tb;
       if (!measured)
         continue;
       count = swap_edge - longint'(drop_events[index].flag_edge);
-      last_drop_to_swap = count;
       $display("drop_to_swap line %0d %s %0d cycles", drop_events[index].line,
                drop_events[index].detector ? "detector" : "leave", count);
       if (drop_events[index].detector) begin
@@ -416,7 +415,7 @@ module vpu_tb;
     drop_events = remaining;
   endfunction
 
-  // Commit entry j as the configuration in use
+  // Commit a configuration
   function automatic void commit_to(input int target, input bit measured, input longint swap_edge,
                                     input longint symbol_west_edge);
     for (int count = 0; count < target; count++)
@@ -433,11 +432,6 @@ module vpu_tb;
       configs[1].ready_by = 64'(symbol_west_edge + COPY_MAX);
       staged_copy_floor = cycle + 480;
     end
-  endfunction
-
-  function automatic void commit_all();
-    if (configs.size() > 1)
-      commit_to(configs.size() - 1, 0, cycle, cycle);
   endfunction
 
   // MODEL: OPERATIONS
@@ -491,10 +485,8 @@ module vpu_tb;
       return;
     end
 
-    // Accepted: the copy takes the staging rows as they are now
+    // Accepted request
     entry = configs[configs.size() - 1];
-    entry.uid = next_uid;
-    next_uid++;
     entry.staged = 1;
     entry.skippable = 0;
     entry.rows = mask;
@@ -510,6 +502,8 @@ module vpu_tb;
       entry.service = entry.service | mask;
     entry.ready_known = !correction_pending();
     entry.ready_by = 64'(cycle + COPY_MAX);
+    entry.created = 64'(cycle);
+    entry.never = 0;
     staged_copy_floor = correction_pending() ? 64'h7fffffffffffffff : cycle + 512;
     configs.push_back(entry);
   endfunction
@@ -521,6 +515,8 @@ module vpu_tb;
     config_t interim;
     drop_event_t event_record;
     longint ready;
+    longint elapsed;
+    int tones_left;
     int version;
 
     service = sequencer_service();
@@ -541,20 +537,20 @@ module vpu_tb;
     drop_events.push_back(event_record);
     remaining = service & ~(4'd1 << line);
 
-    // One line or none left: service change only
+    // Service change only
     if ($countones(remaining) <= 1) begin
       if (configs.size() > 1) begin
         interim = configs[0];
-        interim.uid = next_uid;
-        next_uid++;
         interim.service = configs[0].service & ~(4'd1 << line);
         interim.skippable = 1;
+        interim.never = 0;
         interim.staged = 0;
         interim.ready_known = 1;
         interim.ready_by = 64'(cycle + 64);
         for (int index = 1; index < configs.size(); index++) begin
           configs[index].service = configs[index].service & ~(4'd1 << line);
           configs[index].skippable = 1;
+          configs[index].never = 0;
         end
         entry = configs[configs.size() - 1];
         configs.insert(1, interim);
@@ -563,16 +559,16 @@ module vpu_tb;
         entry.service = remaining;
         entry.ready_by = 64'(cycle + 64);
       end
-      entry.uid = next_uid;
-      next_uid++;
       entry.skippable = 0;
+      entry.never = 0;
       entry.staged = 0;
       entry.ready_known = 1;
+      entry.created = 64'(cycle);
       configs.push_back(entry);
       return;
     end
 
-    // Correction pass from the newest corrected banks
+    // Correction pass
     entry = configs[configs.size() - 1];
     for (int target = 0; target < LINES; target++) begin
       if (!remaining[target])
@@ -585,8 +581,8 @@ module vpu_tb;
     end
     entry.version[line] = 8'(ZERO_VERSION);
     entry.service = remaining;
-    entry.uid = next_uid;
-    next_uid++;
+    entry.created = 64'(cycle);
+    entry.never = 0;
     entry.skippable = 0;
     entry.staged = 0;
     entry.ready_known = 1;
@@ -597,6 +593,14 @@ module vpu_tb;
       entry.ready_by = 64'(ready + PASS_MAX + symbol_cycles_max());
       for (int index = 1; index < configs.size(); index++)
         configs[index].skippable = 1;
+
+      // Merge rule for the newest pass
+      tones_left = symbol_open ? symbol_length - symbol_count : 0;
+      elapsed = cycle - longint'(configs[configs.size() - 1].created);
+      if (elapsed < PASS_MIN || (symbol_open && tones_left >= MERGE_TONES + 8))
+        configs[configs.size() - 1].never = 1;
+      else if (elapsed > PASS_MAX && symbol_open && tones_left < MERGE_TONES - 8)
+        configs[configs.size() - 1].skippable = 0;
     end else begin
       entry.ready_by = 64'(cycle + PASS_MAX);
     end
@@ -792,6 +796,9 @@ module vpu_tb;
     if (!east_open)
       return;
     east_open = 0;
+    if (east_mismatches > 1)
+      fail($sformatf("east symbol %0d: %0d beats match no configuration that may be in use", east_symbol,
+                     east_mismatches));
     lowest = -1;
     for (int index = 0; index < candidate_count; index++)
       if (candidate_alive[index] && lowest < 0)
@@ -805,10 +812,13 @@ module vpu_tb;
     east_symbol_end();
     low = 0;
     for (int index = 1; index < configs.size(); index++)
-      if (configs[index].ready_known && longint'(tone.west_edge) > longint'(configs[index].ready_by) + SWAP_SLACK)
+      if (!configs[index].skippable && configs[index].ready_known &&
+          longint'(tone.west_edge) > longint'(configs[index].ready_by) + SWAP_SLACK)
         low = index;
     candidate_count = 0;
     for (int index = low; index < configs.size() && candidate_count < MAX_CANDIDATES; index++) begin
+      if (index > 0 && configs[index].never && index < configs.size() - 1)
+        continue;
       candidate_index[candidate_count] = index;
       candidate_alive[candidate_count] = 1;
       candidate_count++;
@@ -816,16 +826,16 @@ module vpu_tb;
         break;
     end
     east_open = 1;
-    east_failed = 0;
     east_mismatches = 0;
     east_first_edge = cycle;
     east_west_edge = longint'(tone.west_edge);
+    east_symbol = int'(tone.symbol);
   endfunction
 
-  function automatic void report_mismatch(input expect_t tone, input logic [111:0] got);
+  function automatic void report_mismatch(input expect_t tone, input logic [111:0] got, input int index);
     logic [111:0] expected;
     config_t entry;
-    entry = configs[candidate_index[0]];
+    entry = configs[index];
     expected = expected_beat(entry, tone);
     for (int line = 0; line < LINES; line++) begin
       if (got[28*line +: 28] === expected[28*line +: 28])
@@ -864,7 +874,7 @@ module vpu_tb;
     last_alive = -1;
     for (int index = 0; index < candidate_count; index++) begin
       saved[index] = candidate_alive[index];
-      if (!candidate_alive[index])
+      if (!candidate_alive[index] || candidate_index[index] < 0)
         continue;
       if (expected_beat(configs[candidate_index[index]], tone) !== data)
         candidate_alive[index] = 0;
@@ -874,15 +884,21 @@ module vpu_tb;
       end
     end
     if (alive == 0) begin
-      if (east_mismatches < 3)
-        report_mismatch(tone, data);
+      int lowest;
+      lowest = 0;
+      for (int index = candidate_count - 1; index >= 0; index--)
+        if (saved[index])
+          lowest = candidate_index[index];
+      if (east_mismatches == 0)
+        report_mismatch(tone, data, lowest);
       else
         errors++;
       east_mismatches++;
-      east_failed = 1;
       for (int index = 0; index < candidate_count; index++)
         candidate_alive[index] = saved[index];
-    end else if (alive == 1 && candidate_index[last_alive] > 0) begin
+    end else if (alive == 1 && candidate_index[last_alive] > 0 && tone.tone >= 16) begin
+      // Commit once one configuration is left, past the edge-case groups whose small tones prove little,
+      // so that the model's view of the sequencer stays current within the symbol
       int shift;
       shift = candidate_index[last_alive];
       commit_to(shift, 1, east_first_edge, east_west_edge);
@@ -890,8 +906,8 @@ module vpu_tb;
         candidate_index[index] -= shift;
     end
 
-    // Latency with east_ready high from the west transfer on
-    if (last_ready_low_edge < longint'(tone.west_edge)) begin
+    // Latency with east_ready high for a symbol before the west transfer, so that no skid holds a backlog
+    if (last_ready_low_edge + TONES_106A < longint'(tone.west_edge)) begin
       if (head_valid_edge - longint'(tone.west_edge) > max_tone_latency)
         max_tone_latency = head_valid_edge - longint'(tone.west_edge);
       if (head_valid_edge - longint'(tone.west_edge) > LATENCY_LIMIT)
@@ -917,17 +933,19 @@ module vpu_tb;
   function automatic void handle_transfers();
     west_beat_t beat;
 
-    // West, from the ports so that any beat taken is modelled
+    // West, from the ports
     if (west_valid === 1'b1 && west_ready === 1'b1) begin
       beat = '0;
       beat.cfg = west_cfg;
       beat.first = west_first;
       beat.data = west_data;
       model_west(beat);
+      if (west_offering && west_offer.cfg)
+        config_taken++;
       west_offering = 0;
     end else if (west_offering) begin
       west_wait++;
-      if (west_wait > FIRST_HOLD_LIMIT && !west_offer.cfg && cycle > reset_high_edge + READY_RISE_LIMIT + 2 &&
+      if (west_wait > FIRST_HOLD_LIMIT && !west_offer.cfg && cycle > reset_high_edge + RESET_DELAY + READY_RISE_LIMIT + 2 &&
           cycle > last_ready_low_edge + 64 && west_wait == FIRST_HOLD_LIMIT + 1)
         fail($sformatf("west_ready held low %0d cycles before a tone beat with east_ready high", west_wait));
     end
@@ -1054,14 +1072,19 @@ module vpu_tb;
     if (bench_active) begin
       if (rst_n !== 1'b1) begin
         if (!core_in_reset) begin
-          handle_transfers();
           core_in_reset = 1;
           reset_low_edge = cycle;
-          model_reset();
-        end else if (!first_reset || cycle > reset_low_edge + 8) begin
-          if (cycle > reset_low_edge && (west_ready !== 1'b0 || east_valid !== 1'b0))
-            fail($sformatf("west_ready %b east_valid %b while rst_n is low", west_ready, east_valid));
         end
+
+        // Transfers until the registers take the reset, then everything in flight is gone
+        if (cycle <= reset_low_edge + RESET_DELAY)
+          handle_transfers();
+        if (cycle == reset_low_edge + RESET_DELAY)
+          model_reset();
+        else if (cycle > reset_low_edge + RESET_DELAY && (!first_reset || cycle > reset_low_edge + 8) &&
+                 (west_ready !== 1'b0 || east_valid !== 1'b0))
+          fail($sformatf("west_ready %b east_valid %b in cycle %0d of a core reset", west_ready, east_valid,
+                         cycle - reset_low_edge));
       end else begin
         if (core_in_reset) begin
           core_in_reset = 0;
@@ -1069,7 +1092,7 @@ module vpu_tb;
           reset_high_edge = cycle;
           awaiting_ready = 1;
         end
-        if (cycle < reset_high_edge + RESET_CLEAR_CYCLES) begin
+        if (cycle < reset_high_edge + RESET_DELAY + RESET_CLEAR_CYCLES) begin
           if (west_ready !== 1'b0 || east_valid !== 1'b0)
             fail($sformatf("west_ready %b east_valid %b in cycle %0d after the reset", west_ready, east_valid,
                            cycle - reset_high_edge));
@@ -1077,7 +1100,7 @@ module vpu_tb;
         end else begin
           if (awaiting_ready && west_ready === 1'b1)
             awaiting_ready = 0;
-          else if (awaiting_ready && cycle > reset_high_edge + READY_RISE_LIMIT) begin
+          else if (awaiting_ready && cycle > reset_high_edge + RESET_DELAY + READY_RISE_LIMIT) begin
             fail("west_ready did not rise within 24 cycles of the reset");
             awaiting_ready = 0;
           end
@@ -1119,6 +1142,10 @@ module vpu_tb;
   always @(posedge tck) begin
     if (trst_n !== 1'b1) begin
       tap_state = TAP_RESET;
+      tap_hold = TAP_RESET_DELAY;
+    end else if (tap_hold > 0) begin
+      tap_state = TAP_RESET;
+      tap_hold--;
     end else begin
       if (tap_checks && tap_state != TAP_SHIFT_DR && tap_state != TAP_SHIFT_IR && tdo !== 1'b0)
         fail($sformatf("tdo is %b in TAP state %0d", tdo, tap_state));
@@ -1178,15 +1205,17 @@ module vpu_tb;
     tap_step(1'b0, 1'b0, unused);
   endtask
 
-  // From Test-Logic-Reset, the first step already leaves it
+  // Data scan from Test-Logic-Reset, tms held at 1 while the reset ends
   task automatic tap_dr_from_reset(input int length, output logic [63:0] data_out);
     logic unused;
+    for (int step = 0; step < TAP_RESET_DELAY; step++)
+      tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
     tap_dr(length, 64'd0, data_out);
     tap_instruction = IR_IDCODE;
   endtask
 
-  // Capture, Exit1, Update: a data register update without shifting
+  // Update without shifting
   task automatic tap_update_only();
     logic unused;
     tap_step(1'b1, 1'b0, unused);
@@ -1210,7 +1239,7 @@ module vpu_tb;
     value = shifted[32:0];
   endtask
 
-  // Compares the status register with the model, bits in ignore aside
+  // Status against the model
   task automatic check_status(input string where, input logic [31:0] ignore);
     logic [32:0] value;
     logic [31:0] expected;
@@ -1251,20 +1280,6 @@ module vpu_tb;
     fail($sformatf("%s: memory BIST not done (register %h)", where, value));
   endtask
 
-  // Polls the status register until no operation is pending
-  task automatic settle_by_status(input string where);
-    logic [32:0] value;
-    for (int poll = 0; poll < 12; poll++) begin
-      read_status(value);
-      if (value[32] === 1'b1 && value[ST_CORRECTION] === 1'b0 && value[ST_STAGED] === 1'b0) begin
-        commit_all();
-        return;
-      end
-      tap_idle(20);
-    end
-    fail($sformatf("%s: operation still pending", where));
-  endtask
-
   // STIMULUS
 
   task automatic wait_cycles(input int count);
@@ -1275,6 +1290,12 @@ module vpu_tb;
     while (west_queue.size() > 0 || west_offering)
       @(posedge clk_core);
   endtask
+
+  function automatic void flush_west();
+    west_queue.delete();
+    west_offering = 0;
+    config_taken = config_pushed;
+  endfunction
 
   task automatic wait_west_below(input int beats);
     while (west_queue.size() > beats)
@@ -1304,6 +1325,8 @@ module vpu_tb;
     beat.first = first;
     beat.data = data;
     west_queue.push_back(beat);
+    if (cfg)
+      config_pushed++;
   endfunction
 
   function automatic void push_write(input logic [7:0] address, input logic [31:0] value);
@@ -1324,7 +1347,7 @@ module vpu_tb;
     return header;
   endfunction
 
-  // Load header and data beats, optionally cut after some beats
+  // Load packet, possibly cut short
   function automatic void push_load(input int row, input int start, input int count, input int beats);
     push_beat(1'b1, 1'b1, load_header(row, start, count), 0);
     for (int index = 0; index < beats; index++)
@@ -1385,7 +1408,7 @@ module vpu_tb;
     return tones;
   endfunction
 
-  // One symbol of tones, gap_percent of the beats preceded by idle cycles
+  // One symbol of tones
   function automatic void push_symbol(input int tones, input int gap_percent, input int idle_before);
     for (int tone = 0; tone < tones; tone++) begin
       int idle;
@@ -1411,7 +1434,7 @@ module vpu_tb;
   task automatic traffic_until_settled(input string where, input int max_symbols, input int after);
     int sent;
     sent = 0;
-    while (configs.size() > 1 && sent < max_symbols) begin
+    while ((configs.size() > 1 || config_taken != config_pushed) && sent < max_symbols) begin
       wait_west_below(256);
       push_symbol(mode_tones(), 0, 0);
       sent++;
@@ -1434,7 +1457,7 @@ module vpu_tb;
     end
   endtask
 
-  // Rows loaded and a join of the mask; settles by symbols
+  // Load and join, settled by symbols
   task automatic join_lines(input string where, input logic [3:0] mask);
     load_rows(mask);
     push_request(OP_JOIN, mask);
@@ -1444,7 +1467,7 @@ module vpu_tb;
       fail($sformatf("%s: lines in service %b after the join, expected %b", where, configs[0].service, mask));
   endtask
 
-  // Receive tap symbol whose drop flag lands at flag_edge
+  // Upstream symbol timed by its flag
   function automatic void push_rx_flag(input logic [3:0][2:0] kind, input longint flag_edge);
     rx_symbol_t symbol;
     symbol.kind = kind;
@@ -1466,11 +1489,16 @@ module vpu_tb;
     return {line3, line2, line1, line0};
   endfunction
 
-  // Core reset of the given length, starting after the next edge
-  task automatic core_reset(input int length);
+  // Core reset of a given length, optionally offering a new symbol from inside it
+  task automatic core_reset(input int length, input bit offer_symbol);
     @(posedge clk_core);
     rst_n <= 1'b0;
-    repeat (length) @(posedge clk_core);
+    repeat (RESET_DELAY + 2) @(posedge clk_core);
+    if (offer_symbol) begin
+      flush_west();
+      push_symbol(TONES_106A, 0, 0);
+    end
+    repeat (length - RESET_DELAY - 2) @(posedge clk_core);
     rst_n <= 1'b1;
   endtask
 
@@ -1487,6 +1515,7 @@ module vpu_tb;
   task automatic init_bench();
     cycle = 0;
     errors = 0;
+    printed = 0;
     bench_active = 0;
     drive_enable = 0;
     tck_enable = 1;
@@ -1497,6 +1526,8 @@ module vpu_tb;
     west_queue.delete();
     west_offering = 0;
     west_offer = '0;
+    config_pushed = 0;
+    config_taken = 0;
     west_wait = 0;
     rx_queue.delete();
     rx_active = 0;
@@ -1515,8 +1546,8 @@ module vpu_tb;
     reset_high_edge = 0;
     awaiting_ready = 0;
     east_open = 0;
-    east_failed = 0;
     east_mismatches = 0;
+    east_symbol = 0;
     candidate_count = 0;
     head_seen = 0;
     head_valid_edge = 0;
@@ -1529,9 +1560,7 @@ module vpu_tb;
     max_drop_to_swap = 0;
     drops_measured = 0;
     drop_bound_check = 0;
-    last_drop_to_swap = 0;
     next_version = 1;
-    next_uid = 0;
     symbol_number = 0;
     symbol_gapless = 0;
     symbol_start_edge = 0;
@@ -1546,6 +1575,7 @@ module vpu_tb;
     detect_length = TONES_106A;
     detect_quiet = 4'd0;
     tap_state = TAP_RESET;
+    tap_hold = 0;
     tap_checks = 0;
     tap_instruction = IR_IDCODE;
     for (int group = 0; group < GROUPS; group++)
@@ -1577,7 +1607,7 @@ module vpu_tb;
     scan_in = 10'd0;
   endtask
 
-  // Both resets from the start, then thresholds for the detectors
+  // Power-on resets
   task automatic start_run(input bit use_tap);
     bench_active = 1;
     drive_enable = 1;
@@ -1591,7 +1621,7 @@ module vpu_tb;
       tap_to_idle();
     else
       tck_enable = 0;
-    wait_cycles(READY_RISE_LIMIT + 2);
+    wait_cycles(RESET_DELAY + READY_RISE_LIMIT + 2);
     push_write(REG_DROP_THRESHOLD, THRESHOLD);
   endtask
 
@@ -1614,7 +1644,7 @@ module vpu_tb;
 
   // RUNS
 
-  // Four lines in showtime, a detector drop corrected while tones flow
+  // Full load with a correction
   task automatic run_workload();
     longint full_start;
     longint correction_start;
@@ -1661,7 +1691,7 @@ module vpu_tb;
     finish_run();
   endtask
 
-  // Quiet symbols on every line, longer than the drop run; no drop
+  // Quiet symbols longer than the drop run
   task automatic run_idle();
     longint idle_start;
     start_run(1);
@@ -1676,7 +1706,7 @@ module vpu_tb;
     $display("window idle %0.1f ns to %0.1f ns", idle_start * period_ns, cycle * period_ns);
     check_status("after quiet symbols", 32'd0);
 
-    // Energy at the threshold is not low; below it counts, and a normal symbol resets the count
+    // Threshold edges and a count reset
     push_rx(rx_kinds(RX_NORMAL, RX_LOW, RX_BELOW, RX_AT), 100);
     push_rx(rx_kinds(RX_LOW, RX_NORMAL, RX_NORMAL, RX_AT), 100);
     push_rx(rx_kinds(RX_NORMAL, RX_LOW, RX_BELOW, RX_BELOW), 100);
@@ -1693,7 +1723,7 @@ module vpu_tb;
     finish_run();
   endtask
 
-  // Two lines leave by request; the remaining two run on
+  // Two lines leave
   task automatic run_two_lines();
     longint start;
     start_run(1);
@@ -1715,7 +1745,7 @@ module vpu_tb;
     finish_run();
   endtask
 
-  // 17a: mode set with every partition out of service, staged joins, a detector drop
+  // 17a with staged joins and a drop
   task automatic run_mode17a();
     start_run(1);
     push_write(REG_MODE, 32'd1);
@@ -1728,7 +1758,7 @@ module vpu_tb;
     join_lines("17a lines 2 and 3", 4'b1100);
     join_lines("17a all lines", 4'b1111);
 
-    // Line 1 drops by its detector
+    // Detector drop of line 1
     drop_bound_check = 1;
     rx_auto = 1;
     push_rx(rx_kinds(RX_NORMAL, RX_NORMAL, RX_LOW, RX_NORMAL), 200);
@@ -1747,12 +1777,12 @@ module vpu_tb;
     finish_run();
   endtask
 
-  // Joins, SRA, FRA, refusals, loads during operations, drops against staged operations
+  // Staged operations and refusals
   task automatic run_staged();
     start_run(1);
     join_lines("staged join", 4'b1111);
 
-    // SRA on row 1; a request and a load during its copy are refused
+    // SRA with refusals during its copy
     load_rows(4'b0010);
     push_request(OP_SRA, 4'b0010);
     push_request(OP_FRA, 4'b0010);
@@ -1763,7 +1793,7 @@ module vpu_tb;
     check_status("SRA done", 32'd0);
     push_write(REG_STATUS_CLEAR, 32'h0000FC00);
 
-    // FRA on rows 0 and 2, a partial load into a loaded row
+    // FRA on rows 0 and 2
     load_rows(4'b0101);
     for (int group = 100; group < 120; group++)
       row_source[2][group] = random_word(group);
@@ -1787,7 +1817,7 @@ module vpu_tb;
     wait_west_empty();
     check_status("code 6", 32'd0);
 
-    // Drop of line 3, then code 2 until acknowledged
+    // Drop, then code 2
     drop_bound_check = 1;
     push_request(OP_LEAVE, 4'b1000);
     push_request(OP_SRA, 4'b0001);
@@ -1796,7 +1826,7 @@ module vpu_tb;
     check_status("code 2", 32'd0);
     push_write(REG_DROP_ACK, 32'h8);
 
-    // SRA on one row after the drop: lines 0 and 2 keep their corrections
+    // SRA on one row after the drop
     load_rows(4'b0010);
     push_request(OP_SRA, 4'b0010);
     wait_west_empty();
@@ -1804,7 +1834,7 @@ module vpu_tb;
     check_status("SRA after drop", 32'd0);
     push_write(REG_STATUS_CLEAR, 32'h0000FC00);
 
-    // SRA behind a correction, cancelled by a drop that leaves one line
+    // SRA behind a correction, cancelled
     push_request(OP_LEAVE, 4'b0100);
     push_write(REG_DROP_ACK, 32'h4);
     load_rows(4'b0001);
@@ -1818,7 +1848,7 @@ module vpu_tb;
     push_write(REG_DROP_ACK, 32'h2);
     push_write(REG_STATUS_CLEAR, 32'h0000FC00);
 
-    // Copy under way, preempted by a drop of the last line
+    // Copy preempted by a drop
     load_rows(4'b0001);
     push_request(OP_SRA, 4'b0001);
     wait_west_empty();
@@ -1830,7 +1860,7 @@ module vpu_tb;
     finish_run();
   endtask
 
-  // Drop after drop: two and three in one symbol, merged or not, and near a window
+  // Drops together and near a window
   task automatic run_drops();
     longint start_edge;
     int symbol_seen;
@@ -1839,7 +1869,7 @@ module vpu_tb;
     join_lines("drops join", 4'b1111);
     drop_bound_check = 1;
 
-    // Lines 1 and 2 drop together across a quiet symbol; line 0 is reset by a normal one
+    // Two drops across a quiet symbol
     push_rx(rx_kinds(RX_NORMAL, RX_LOW, RX_LOW, RX_LOW), 300);
     push_rx(rx_kinds(RX_NORMAL, RX_QUIET, RX_QUIET, RX_NORMAL), 300);
     push_rx(rx_kinds(RX_NORMAL, RX_LOW, RX_LOW, RX_LOW), 300);
@@ -1865,7 +1895,7 @@ module vpu_tb;
       fail("triple drop: more than line 2 in service");
     push_write(REG_DROP_ACK, 32'hF);
 
-    // One drop 12 tones before the end of a symbol
+    // Drop 12 tones before a window
     join_lines("rejoin for window", 4'b1111);
     symbol_seen = symbol_number;
     push_symbol(TONES_106A, 0, 0);
@@ -1883,7 +1913,7 @@ module vpu_tb;
     finish_run();
   endtask
 
-  // A leave at a symbol boundary, then a detector drop after its pass
+  // Second drop after a first pass
   task automatic run_merges();
     longint start_edge;
     int symbol_seen;
@@ -1891,7 +1921,7 @@ module vpu_tb;
     push_write(REG_DROP_RUN, 32'd1);
     drop_bound_check = 1;
 
-    // Second drop 900 tones in: merged, or a second pass if the first still runs
+    // Second drop 900 tones in
     join_lines("merge join", 4'b1111);
     symbol_seen = symbol_number;
     push_symbol(TONES_106A, 0, 0);
@@ -1905,7 +1935,7 @@ module vpu_tb;
       fail("merge: lines 0 and 3 still in service");
     push_write(REG_DROP_ACK, 32'hF);
 
-    // Second drop 348 tones before the end: the first swap goes ahead
+    // Second drop 348 tones before the end
     join_lines("no-merge join", 4'b1111);
     symbol_seen = symbol_number;
     push_symbol(TONES_106A, 0, 0);
@@ -1923,19 +1953,19 @@ module vpu_tb;
     finish_run();
   endtask
 
-  // East ready patterns with a correction and swaps, with and without gaps
+  // East ready patterns
   task automatic run_stalls();
     start_run(1);
     join_lines("stalls join", 4'b1111);
 
-    // One on, one off, with a correction running
+    // One on, one off, with a correction
     ready_mode = READY_ALTERNATE;
     push_symbol(TONES_106A, 0, 0);
     push_request(OP_LEAVE, 4'b1000);
     traffic_until_settled("alternate", 4, 0);
     push_write(REG_DROP_ACK, 32'h8);
 
-    // Random ready, gaps on the west, an SRA swapping between gapped symbols
+    // Random ready, gapped symbols
     ready_mode = READY_RANDOM;
     ready_percent = 60;
     load_rows(4'b0001);
@@ -1946,7 +1976,7 @@ module vpu_tb;
     if (configs.size() > 1)
       fail("stalls: SRA not in use after two symbols");
 
-    // Two on, one off, SRA between back-to-back symbols
+    // Two on, one off
     ready_mode = READY_TWO_ONE;
     load_rows(4'b0010);
     push_request(OP_SRA, 4'b0010);
@@ -1966,20 +1996,20 @@ module vpu_tb;
     finish_run();
   endtask
 
-  // Malformed packets, cut loads and symbols, stray beats
+  // Packet errors
   task automatic run_packets();
     start_run(1);
     join_lines("packets join", 4'b1111);
     check_status("clean", 32'd0);
 
-    // Unknown opcode; its following beats are stray
+    // Unknown opcode and a stray beat
     push_beat(1'b1, 1'b1, {8'h07, 88'd0}, 0);
     push_beat(1'b1, 1'b0, {random32(), random32(), random32()}, 0);
     wait_west_empty();
     check_status("unknown opcode", 32'd0);
     push_write(REG_STATUS_CLEAR, 32'h0000FC00);
 
-    // Counts of 0 and 513, and a load past the end
+    // Bad counts
     push_beat(1'b1, 1'b1, load_header(0, 0, 0), 0);
     wait_west_empty();
     check_status("count 0", 32'd0);
@@ -2000,8 +2030,8 @@ module vpu_tb;
     check_status("unknown address", 32'd0);
     push_write(REG_STATUS_CLEAR, 32'h0000FC00);
 
-    // Load cut by a header, which is then handled; load cut by a first tone
-    load_rows(4'b0100);
+    // Loads cut short
+    load_rows(4'b0101);
     make_row(0);
     push_load(0, 0, GROUPS, 40);
     make_row(1);
@@ -2012,7 +2042,7 @@ module vpu_tb;
     check_status("cut loads", 32'd0);
     push_write(REG_STATUS_CLEAR, 32'h0000FC00);
 
-    // Partial load into a loaded row, then SRA of that row
+    // Partial load into a loaded row
     make_row(3);
     push_load(3, 0, GROUPS, GROUPS);
     for (int group = 200; group < 208; group++)
@@ -2023,7 +2053,7 @@ module vpu_tb;
     traffic_until_settled("partial load", 3, 0);
     push_write(REG_STATUS_CLEAR, 32'h0000FC00);
 
-    // Symbol cut by a first tone, by a configuration beat, and a stray tone
+    // Symbols cut short, a stray tone
     push_symbol(1000, 0, 0);
     push_symbol(TONES_106A, 0, 0);
     wait_west_empty();
@@ -2047,14 +2077,14 @@ module vpu_tb;
     finish_run();
   endtask
 
-  // TAP registers, memory BIST, its refusals and its effect on the lines
+  // TAP registers and memory BIST
   task automatic run_mbist();
     logic [63:0] shifted;
     logic [15:0] mbist;
     logic [63:0] pattern;
     start_run(1);
 
-    // IDCODE after reset, then through the instruction
+    // IDCODE
     tap_dr(32, 64'd0, shifted);
     if (shifted[31:0] !== IDCODE)
       fail($sformatf("IDCODE after reset %h", shifted[31:0]));
@@ -2063,7 +2093,7 @@ module vpu_tb;
     if (shifted[31:0] !== IDCODE)
       fail($sformatf("IDCODE %h", shifted[31:0]));
 
-    // BYPASS through 1111 and an unused code
+    // BYPASS
     pattern = {random32(), random32()};
     tap_ir(IR_BYPASS);
     tap_dr(40, pattern, shifted);
@@ -2074,18 +2104,19 @@ module vpu_tb;
     if (shifted[19:0] !== {pattern[18:0], 1'b0})
       fail($sformatf("unused instruction shifted %h for %h", shifted[19:0], pattern[19:0]));
 
-    // BIST with a loaded row; loads and requests meanwhile are refused with code 3
+    // BIST over a loaded row
     load_rows(4'b0001);
     wait_west_empty();
     start_mbist(mbist);
-    bist_running = 1;
-    make_row(2);
-    push_load(2, 0, GROUPS, 8);
-    push_request(OP_JOIN, 4'b0001);
-    wait_west_empty();
+    tap_idle(8);
     read_mbist(mbist);
     if (mbist[13] !== 1'b1)
       fail($sformatf("MBIST not running after its start (register %h)", mbist));
+    bist_running = 1;
+    make_row(2);
+    push_load(2, 0, 8, 8);
+    push_request(OP_JOIN, 4'b0001);
+    wait_west_empty();
     wait_mbist("BIST", mbist);
     if (mbist !== 16'h1000)
       fail($sformatf("MBIST register %h, expected done with fail map 0", mbist));
@@ -2103,13 +2134,15 @@ module vpu_tb;
     push_request(OP_JOIN, 4'b1111);
     wait_west_empty();
     start_mbist(mbist);
+    tap_idle(8);
     read_mbist(mbist);
     if (mbist[14] !== 1'b1 || mbist[13] !== 1'b0)
       fail($sformatf("BIST during a join not refused (register %h)", mbist));
     traffic_until_settled("join after refused BIST", 3, 0);
 
-    // BIST refused with lines in service; traffic unharmed
+    // BIST refused with lines in service
     start_mbist(mbist);
+    tap_idle(8);
     read_mbist(mbist);
     if (mbist[14] !== 1'b1 || mbist[13] !== 1'b0)
       fail($sformatf("BIST with lines in service not refused (register %h)", mbist));
@@ -2119,13 +2152,13 @@ module vpu_tb;
     finish_run();
   endtask
 
-  // Each reset alone, both together, at minimum length, mid-traffic and over a handshake
+  // Resets alone and together
   task automatic run_resets();
     logic [63:0] shifted;
     logic [32:0] status;
     logic [15:0] mbist;
 
-    // Random inputs, resets included, before the first full reset
+    // Random start
     for (int step = 0; step < 40; step++) begin
       @(posedge clk_core);
       rst_n <= 1'(random32());
@@ -2146,7 +2179,7 @@ module vpu_tb;
       tdi = 1'(random32());
     end
 
-    // Both resets at minimum length with random inputs, an access in the first cycle after
+    // Both resets at minimum length
     @(posedge clk_core);
     rst_n <= 1'b0;
     bench_active = 1;
@@ -2175,6 +2208,7 @@ module vpu_tb;
         tap_dr_from_reset(32, shifted);
         if (shifted[31:0] !== IDCODE)
           fail($sformatf("IDCODE in the first cycles after the TAP reset %h", shifted[31:0]));
+        tap_to_idle();
       end
     join
     ready_mode = READY_RANDOM;
@@ -2183,7 +2217,7 @@ module vpu_tb;
     wait_east_empty("after random start");
     check_status("after random start", 32'd0);
 
-    // Core reset alone mid-traffic, with a TAP scan across it
+    // Core reset alone mid-traffic
     join_lines("resets join", 4'b1111);
     push_symbol(TONES_106A, 0, 0);
     wait_cycles(1200);
@@ -2196,23 +2230,20 @@ module vpu_tb;
       end
       begin
         wait_cycles(150);
-        west_queue.delete();
-        west_offering = 0;
-        push_symbol(TONES_106A, 0, 0);
-        core_reset(CORE_RESET_CYCLES);
+        core_reset(CORE_RESET_CYCLES, 1);
       end
     join
     wait_east_empty("after core reset");
     check_status("after core reset", 32'd0);
 
-    // Core reset at each point of a status handshake; the next request completes
+    // Core reset swept over a handshake
     ready_mode = READY_HIGH;
     for (int delay = 0; delay < 180; delay += 8) begin
       tap_select(IR_STATUS);
       tap_update_only();
       wait_cycles(delay);
-      core_reset(CORE_RESET_CYCLES);
-      wait_cycles(READY_RISE_LIMIT);
+      core_reset(CORE_RESET_CYCLES, 0);
+      wait_cycles(RESET_DELAY + READY_RISE_LIMIT);
       read_status(status);
       if (status[32] !== 1'b1)
         fail($sformatf("status request after a core reset %0d cycles into a handshake did not complete", delay));
@@ -2220,12 +2251,12 @@ module vpu_tb;
         fail($sformatf("status %h after a core reset %0d cycles into a handshake", status[31:0], delay));
     end
 
-    // Core reset during a BIST start handshake; then BIST runs to the end
+    // Core reset during a BIST start
     for (int delay = 0; delay < 60; delay += 20) begin
       start_mbist(mbist);
       wait_cycles(delay);
-      core_reset(CORE_RESET_CYCLES);
-      wait_cycles(READY_RISE_LIMIT);
+      core_reset(CORE_RESET_CYCLES, 0);
+      wait_cycles(RESET_DELAY + READY_RISE_LIMIT);
       tap_idle(10);
     end
     start_mbist(mbist);
@@ -2234,7 +2265,7 @@ module vpu_tb;
     if (mbist !== 16'h1000)
       fail($sformatf("MBIST register %h after core resets", mbist));
 
-    // TAP reset alone mid-BIST: BIST completes, no replay
+    // TAP reset alone mid-BIST
     start_mbist(mbist);
     bist_running = 1;
     tap_idle(100);
@@ -2248,7 +2279,7 @@ module vpu_tb;
     if (mbist[13] !== 1'b0)
       fail("BIST started again after a TAP reset");
 
-    // TAP reset during a status request, then a request completes
+    // TAP reset during a status request
     tap_select(IR_STATUS);
     tap_update_only();
     tap_idle(1);
@@ -2264,16 +2295,12 @@ module vpu_tb;
     wait_cycles(600);
     fork
       tap_reset(TAP_RESET_CYCLES);
-      begin
-        west_queue.delete();
-        west_offering = 0;
-        push_symbol(TONES_106A, 0, 0);
-        core_reset(CORE_RESET_CYCLES);
-      end
+      core_reset(CORE_RESET_CYCLES, 1);
     join
     tap_dr_from_reset(32, shifted);
     if (shifted[31:0] !== IDCODE)
       fail($sformatf("IDCODE after both resets %h", shifted[31:0]));
+    tap_to_idle();
     wait_east_empty("after both resets");
     push_write(REG_DROP_THRESHOLD, THRESHOLD);
     wait_west_empty();

@@ -1,18 +1,17 @@
 -- CONSTANTS
 
--- One tick is 102 cycles, so a 106a symbol of 2,448 cycles is 24 ticks. Pass
+-- One tick is 153 cycles, so a 106a symbol of 2,448 cycles is 16 ticks. Pass
 -- and copy lengths are the specification's figures rounded up to whole ticks.
 const
   LINES : 4;
-  SYMBOL_TICKS : 24;
-  TONE_TICKS : 20;                -- tones 0 to 2,039, then the gap
-  MERGE_LAST_TICK : 9;            -- at least 1,100 tones still to come
-  FIRST_PASS_ONE_LANE : 11;       -- 1,040 cycles
-  FIRST_PASS_TWO_LANES : 7;       -- 700 cycles
-  SECOND_PASS_TICKS : 11;         -- 1,040 cycles
-  COPY_TICKS : 6;                 -- 528 cycles
+  SYMBOL_TICKS : 16;
+  TONE_TICKS : 14;                -- tones up to 2,048 and the pipeline behind them
+  MERGE_LAST_TICK : 6;            -- tone 918, so at least 1,100 still to come
+  FIRST_PASS_ONE_LANE : 7;        -- 1,040 cycles
+  FIRST_PASS_TWO_LANES : 5;       -- 700 cycles
+  SECOND_PASS_TICKS : 7;          -- 1,040 cycles
+  COPY_TICKS : 4;                 -- 528 cycles
   BIST_TICKS : 2;
-  BOUND_TICKS : 48;               -- two symbols
   VERSIONS : 2;
 
 -- TYPES
@@ -24,7 +23,6 @@ type
   count_t : 0..LINES;
   bank_t : 0..1;
   position_t : 0..SYMBOL_TICKS-1;
-  age_t : 0..BOUND_TICKS;
   ticks_t : 0..FIRST_PASS_ONE_LANE;
   version_t : 0..VERSIONS-1;
   code_t : 0..6;
@@ -58,11 +56,12 @@ type
 
   correction_t : enum { CORRECTION_IDLE, CORRECTION_FIRST, CORRECTION_SECOND, CORRECTION_WAIT };
   staged_t : enum { STAGED_NONE, STAGED_WAIT, STAGED_COPY, STAGED_READY };
-  operation_t : enum { OPERATION_JOIN, OPERATION_SRA, OPERATION_FRA, OPERATION_LEAVE };
+  -- SRA and FRA differ only in their code, so one value stands for both
+  operation_t : enum { OPERATION_JOIN, OPERATION_UPDATE, OPERATION_LEAVE };
   load_t : enum { LOAD_CLEAN, LOAD_ACROSS_DROP };
 
-  -- A stale row is marked loaded but holds words from before a drop
-  row_t : enum { ROW_EMPTY, ROW_LOADED, ROW_STALE };
+  -- Stale rows are marked loaded but hold words from before a drop
+  rows_t : enum { ROWS_EMPTY, ROWS_LOADED, ROWS_STALE };
 
 -- STATE
 
@@ -79,8 +78,9 @@ var
   -- lines
   service : mask_t;
   dropping : mask_t;
-  drop_flag : mask_t;
-  age : array [line_t] of age_t;          -- undefined unless dropping
+  unacknowledged : boolean;               -- any drop flag still set
+  elapsed : array [line_t] of 0..1;       -- symbol starts since the drop
+  early : array [line_t] of boolean;      -- flagged in a symbol's first tick
   batch : array [line_t] of batch_t;      -- undefined unless dropping
   batch_count : batch_t;
 
@@ -101,10 +101,9 @@ var
   staged_version : array [line_t] of version_t;
   copy_ticks : ticks_t;
 
-  -- staging memories and loads
-  staging : array [line_t] of row_t;
+  -- staging memories and loads, one load standing for the rows of a request
+  staging : rows_t;
   load_open : boolean;
-  load_row : line_t;
   load_state : load_t;
 
   -- memory BIST
@@ -328,6 +327,17 @@ begin
   end;
 end;
 
+-- A line out of service is never read again before a copy rewrites its
+-- shadow, so its banks are set to garbage and its select to 0, which merges
+-- states that differ only there.
+procedure Retire(p : line_t);
+begin
+  partition[p].bank[0] := Garbage();
+  partition[p].bank[1] := Garbage();
+  partition[p].select := 0;
+  reference[p] := Garbage();
+end;
+
 -- STAGED OPERATION
 
 procedure ClearStaged();
@@ -367,12 +377,12 @@ end;
 
 procedure StartCopy();
 begin
+  assert staging != ROWS_EMPTY "copy of rows that are not loaded";
+  assert staging != ROWS_STALE "copy of rows loaded across a drop";
   assert correction = CORRECTION_IDLE "copy while a correction runs";
   assert queue_count = 0 & Count(leaving) = 0 "copy ahead of a drop";
   for p : line_t do
     if staged_mask[p] then
-      assert staging[p] != ROW_EMPTY "copy of a row that is not loaded";
-      assert staging[p] != ROW_STALE "copy of a row loaded across a drop";
       staged_version[p] := NewVersion(p);
       SendRole(p, ROLE_COPY);
       SendWordsBegin(p, Fresh(staged_version[p]), true, p);
@@ -395,9 +405,9 @@ begin
     if staged_mask[p] then
       SendWordsEnd(p);
       SendRole(p, ROLE_IDLE);
-      staging[p] := ROW_EMPTY;
     end;
   end;
+  staging := ROWS_EMPTY;
   staged := STAGED_READY;
   undefine copy_ticks;
 end;
@@ -547,14 +557,13 @@ procedure HandleDrop(l : line_t);
 begin
   assert Live(l) "drop of a line that is not monitored";
   dropping[l] := true;
-  drop_flag[l] := true;
-  age[l] := 0;
+  unacknowledged := true;
+  elapsed[l] := 0;
+  early[l] := position = 0;
   batch[l] := batch_count;
 
   CancelStaged();
-  for r : line_t do
-    staging[r] := ROW_EMPTY;
-  end;
+  staging := ROWS_EMPTY;
   if load_open then
     load_state := LOAD_ACROSS_DROP;
   end;
@@ -586,11 +595,13 @@ begin
 
     for l : line_t do
       if leaving[l] then
-        assert age[l] + SYMBOL_TICKS - position <= BOUND_TICKS "correction in use later than two symbols after the drop";
+        assert elapsed[l] = 0 | !early[l] "drop early in a symbol served two symbols later";
         service[l] := false;
         dropping[l] := false;
-        undefine age[l];
+        undefine elapsed[l];
+        undefine early[l];
         undefine batch[l];
+        Retire(l);
       end;
     end;
     for i : line_t do
@@ -632,16 +643,11 @@ begin
   if staged != STAGED_NONE then
     return 1;
   end;
-  if Count(drop_flag) > 0 then
+  if unacknowledged then
     return 2;
   end;
-  if Count(mask) = 0 then
+  if Count(mask) = 0 | staging = ROWS_EMPTY then
     return 4;
-  end;
-  for l : line_t do
-    if mask[l] & staging[l] = ROW_EMPTY then
-      return 4;
-    end;
   end;
   for l : line_t do
     if operation = OPERATION_JOIN & Live(l) & !mask[l] then
@@ -662,7 +668,7 @@ begin
   if staged = STAGED_WAIT | staged = STAGED_COPY then
     return 1;
   end;
-  if Count(drop_flag) > 0 then
+  if unacknowledged then
     return 2;
   end;
   return 0;
@@ -672,9 +678,8 @@ end;
 procedure CutLoad();
 begin
   if load_open then
-    staging[load_row] := ROW_EMPTY;
+    staging := ROWS_EMPTY;
     load_open := false;
-    undefine load_row;
     undefine load_state;
   end;
 end;
@@ -697,7 +702,7 @@ end;
 
 -- START
 
-ruleset lane_count : 1..2 do
+ruleset lane_count : 1..1 do
   startstate "reset"
   begin
     lanes := lane_count;
@@ -712,14 +717,14 @@ ruleset lane_count : 1..2 do
       reference[l] := Garbage();
       service[l] := false;
       dropping[l] := false;
-      drop_flag[l] := false;
-      undefine age[l];
+      undefine elapsed[l];
+      undefine early[l];
       undefine batch[l];
       participants[l] := false;
       leaving[l] := false;
-      staging[l] := ROW_EMPTY;
     end;
     batch_count := 0;
+    unacknowledged := false;
     correction := CORRECTION_IDLE;
     undefine first_line;
     undefine second_line;
@@ -733,8 +738,8 @@ ruleset lane_count : 1..2 do
     for l : line_t do
       staged_mask[l] := false;
     end;
+    staging := ROWS_EMPTY;
     load_open := false;
-    undefine load_row;
     undefine load_state;
     bist_running := false;
     undefine bist_ticks;
@@ -749,10 +754,14 @@ rule "tick"
 begin
   position := (position + 1) % SYMBOL_TICKS;
 
-  for l : line_t do
-    if dropping[l] then
-      assert age[l] < BOUND_TICKS "drop still pending after two symbols";
-      age[l] := age[l] + 1;
+  -- The correction must be in use when the second symbol after the drop's
+  -- own begins; it is then at most 2,448 x 2 cycles after the drop.
+  if position = 0 then
+    for l : line_t do
+      if dropping[l] then
+        assert elapsed[l] = 0 "drop still pending two symbols after it was flagged";
+        elapsed[l] := 1;
+      end;
     end;
   end;
 
@@ -835,25 +844,22 @@ ruleset operation : operation_t; code : mask_code_t do
   end;
 end;
 
-ruleset l : line_t do
-  rule "drop acknowledged"
-    Between() & drop_flag[l]
-  ==>
-  begin
-    CutLoad();
-    drop_flag[l] := false;
-  end;
+-- Only whether some flag is still set matters to the sequencer
+rule "drop flags acknowledged"
+  Between() & unacknowledged
+==>
+begin
+  CutLoad();
+  unacknowledged := false;
 end;
 
-ruleset row : line_t do
-  rule "load header"
-    Between() & !load_open & LoadCode() = 0
-  ==>
-  begin
-    load_open := true;
-    load_row := row;
-    load_state := LOAD_CLEAN;
-  end;
+rule "load header"
+  Between() & !load_open & LoadCode() = 0
+==>
+begin
+  load_open := true;
+  load_state := LOAD_CLEAN;
+  staging := ROWS_EMPTY;
 end;
 
 rule "load last word"
@@ -861,12 +867,11 @@ rule "load last word"
 ==>
 begin
   if load_state = LOAD_CLEAN then
-    staging[load_row] := ROW_LOADED;
+    staging := ROWS_LOADED;
   else
-    staging[load_row] := ROW_EMPTY;
+    staging := ROWS_EMPTY;
   end;
   load_open := false;
-  undefine load_row;
   undefine load_state;
 end;
 
@@ -888,8 +893,8 @@ begin
     bist_ticks := BIST_TICKS;
     for p : line_t do
       SendBist(p, true);
-      staging[p] := ROW_EMPTY;
     end;
+    staging := ROWS_EMPTY;
   end;
 end;
 

@@ -1,0 +1,12 @@
+# FLOORPLAN PLAN
+# Four partitions along the north edge, a staging SRAM under each, mirrored so that
+# its pins face the north band between them.
+set line_master_name vpu_line
+set sram_master_name RM_IHPSG13_1P_512x64_c2_bm_bist
+set channel 30.0                   ;# between partitions
+set north_band 250.0               ;# between the partitions and the staging SRAMs
+set margin 10.08
+lassign $::env(MACRO_PLACE_HALO) keepout
+
+set site_width 0.48
+set row_height 3.78
