@@ -24,11 +24,15 @@ set_timing_derate -late 1.05 -net_delay
 
 # CASE ANALYSIS
 if {$mode in {func mbist}} {
+    # scan shift is off in functional use
     set_case_analysis 0 [get_ports scan_en]
+    # clock gates and reset work normally
     set_case_analysis 0 [get_ports test_mode]
 }
 if {$mode eq "shift"} {
+    # chains shift on every edge
     set_case_analysis 1 [get_ports scan_en]
+    # clock gates open, reset from the pin
     set_case_analysis 1 [get_ports test_mode]
 }
 

@@ -129,7 +129,7 @@ Second review
      - The root gate is open while reset is asserted; configuration reaches the
        partitions as levels that are registered whenever their clock runs, and
        any change of them opens the gate.
-     - ``resets`` (random start), ``review``
+     - ``resets`` (random start), ``mode17a``
    * - 3
      - An FRA accepted after a drop copies coefficients computed with the
        dropped line over the corrected ones.
@@ -145,7 +145,7 @@ Second review
      - An out-of-service line outputs 0, forced at the collect register with the
        service mask carried with each tone; the root gate closes only after the
        pipeline drains.
-     - ``two_lines``, ``review``
+     - ``two_lines``, ``stalls``
    * - 5
      - A core reset during a TAP request leaves both sides of the handshake
        waiting.
@@ -160,4 +160,4 @@ Second review
      - high
      - BIST is accepted only with no line in service and no operation pending;
        loads and requests are refused while it runs; it clears the loaded flags.
-     - ``mbist``, ``review``
+     - ``mbist``

@@ -2,9 +2,70 @@ include = "signoff/vpu_line.limits.toml"
 design = "designs/vpu_line.json"
 
 [files]
-synth = "build/vpu_line/results/ihp-sg13g2/vpu_line/base/1_2_yosys.v"
-odb = "build/vpu_line/results/ihp-sg13g2/vpu_line/base/6_final.odb"
-gds = "build/vpu_line/results/ihp-sg13g2/vpu_line/base/6_final.gds"
+synth = "build/flow/vpu_line/results/ihp-sg13g2/vpu_line/base/1_2_yosys.v"
+odb = "build/flow/vpu_line/results/ihp-sg13g2/vpu_line/base/6_final.odb"
+gds = "build/flow/vpu_line/results/ihp-sg13g2/vpu_line/base/6_final.gds"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/vpu_line.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vpu_line.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/vpu_line.sdc"]
+
+# PORT BUDGETS
+# The partition's inputs come from registers in the top's north band and its
+# outputs go to registers there, so each side gets under half of the period.
+# The stall comes from the east end, the reset from the south band.
+[[timing.port]]
+name = "tone_stall"
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.5]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "mbist"]
+input_ns = [0.0, 4.0]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in*", "scan_out*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 4.255]
+output_ns = [0.0, 4.255]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+# MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"

@@ -12,7 +12,6 @@ const
   SECOND_PASS_TICKS : 7;          -- 1,040 cycles
   COPY_TICKS : 4;                 -- 528 cycles
   BIST_TICKS : 2;
-  VERSIONS : 2;
 
 -- TYPES
 
@@ -21,19 +20,16 @@ type
   mask_t : array [line_t] of boolean;
   mask_code_t : 1..15;
   count_t : 0..LINES;
-  bank_t : 0..1;
   position_t : 0..SYMBOL_TICKS-1;
   ticks_t : 0..FIRST_PASS_ONE_LANE;
-  version_t : 0..VERSIONS-1;
   code_t : 0..6;
   batch_t : 0..3;
 
   kind_t : enum { WORD_GARBAGE, WORD_ZERO, WORD_DATA };
 
-  -- A bank's coefficients: which staged row, and which leaves are folded in
+  -- A bank's coefficients: a copied row and the leaves folded into it
   content_t : record
     kind : kind_t;
-    version : version_t;          -- undefined unless data
     removed : mask_t;             -- undefined unless data
   end;
 
@@ -47,8 +43,8 @@ type
   };
 
   partition_t : record
-    bank : array [bank_t] of content_t;
-    select : bank_t;
+    active : content_t;
+    shadow : content_t;
     role : role_t;
     writing : boolean;            -- word commands or row words flowing
     bist : boolean;
@@ -98,7 +94,6 @@ var
   staged : staged_t;
   staged_operation : operation_t;
   staged_mask : mask_t;
-  staged_version : array [line_t] of version_t;
   copy_ticks : ticks_t;
 
   -- staging memories and loads, one load standing for the rows of a request
@@ -163,7 +158,6 @@ var
   c : content_t;
 begin
   c.kind := WORD_GARBAGE;
-  undefine c.version;
   undefine c.removed;
   return c;
 end;
@@ -173,17 +167,15 @@ var
   c : content_t;
 begin
   c.kind := WORD_ZERO;
-  undefine c.version;
   undefine c.removed;
   return c;
 end;
 
-function Fresh(version : version_t) : content_t;
+function Fresh() : content_t;
 var
   c : content_t;
 begin
   c.kind := WORD_DATA;
-  c.version := version;
   for l : line_t do
     c.removed[l] := false;
   end;
@@ -209,9 +201,6 @@ begin
   if a.kind != WORD_DATA then
     return true;
   end;
-  if a.version != b.version then
-    return false;
-  end;
   for l : line_t do
     if a.removed[l] != b.removed[l] then
       return false;
@@ -222,12 +211,12 @@ end;
 
 function Active(p : line_t) : content_t;
 begin
-  return partition[p].bank[partition[p].select];
+  return partition[p].active;
 end;
 
 function Shadow(p : line_t) : content_t;
 begin
-  return partition[p].bank[1 - partition[p].select];
+  return partition[p].shadow;
 end;
 
 -- Record results are held in locals, because the verifier's generator
@@ -251,7 +240,7 @@ end;
 
 procedure SetShadow(p : line_t; c : content_t);
 begin
-  partition[p].bank[1 - partition[p].select] := c;
+  partition[p].shadow := c;
 end;
 
 procedure SendRole(p : line_t; role : role_t);
@@ -310,7 +299,7 @@ begin
   assert partition[p].role = ROLE_IDLE "swap of a partition with a role";
   assert !partition[p].writing "swap of a shadow being written";
   assert !partition[p].bist "swap during BIST";
-  partition[p].select := 1 - partition[p].select;
+  partition[p].active := partition[p].shadow;
   SetShadow(p, Garbage());
 end;
 
@@ -322,19 +311,18 @@ begin
   else
     assert partition[p].bist "BIST end without a start";
     partition[p].bist := false;
-    partition[p].bank[0] := Garbage();
-    partition[p].bank[1] := Garbage();
+    partition[p].active := Garbage();
+    partition[p].shadow := Garbage();
   end;
 end;
 
 -- A line out of service is never read again before a copy rewrites its
--- shadow, so its banks are set to garbage and its select to 0, which merges
--- states that differ only there.
+-- shadow, so its banks are set to garbage, which merges states that differ
+-- only there.
 procedure Retire(p : line_t);
 begin
-  partition[p].bank[0] := Garbage();
-  partition[p].bank[1] := Garbage();
-  partition[p].select := 0;
+  partition[p].active := Garbage();
+  partition[p].shadow := Garbage();
   reference[p] := Garbage();
 end;
 
@@ -345,7 +333,6 @@ begin
   staged := STAGED_NONE;
   undefine staged_operation;
   undefine copy_ticks;
-  undefine staged_version;
   for p : line_t do
     staged_mask[p] := false;
   end;
@@ -366,15 +353,6 @@ begin
   end;
 end;
 
--- A copied row differs from the line's specified row before the swap
-function NewVersion(p : line_t) : version_t;
-begin
-  if reference[p].kind = WORD_DATA then
-    return 1 - reference[p].version;
-  end;
-  return 0;
-end;
-
 procedure StartCopy();
 begin
   assert staging != ROWS_EMPTY "copy of rows that are not loaded";
@@ -383,9 +361,8 @@ begin
   assert queue_count = 0 & Count(leaving) = 0 "copy ahead of a drop";
   for p : line_t do
     if staged_mask[p] then
-      staged_version[p] := NewVersion(p);
       SendRole(p, ROLE_COPY);
-      SendWordsBegin(p, Fresh(staged_version[p]), true, p);
+      SendWordsBegin(p, Fresh(), true, p);
     end;
   end;
   staged := STAGED_COPY;
@@ -417,7 +394,7 @@ begin
   for p : line_t do
     if staged_mask[p] then
       SendSwap(p);
-      reference[p] := Fresh(staged_version[p]);
+      reference[p] := Fresh();
       if staged_operation = OPERATION_JOIN then
         service[p] := true;
       end;
@@ -708,9 +685,8 @@ ruleset lane_count : 1..1 do
     lanes := lane_count;
     position := 0;
     for l : line_t do
-      partition[l].bank[0] := Garbage();
-      partition[l].bank[1] := Garbage();
-      partition[l].select := 0;
+      partition[l].active := Garbage();
+      partition[l].shadow := Garbage();
       partition[l].role := ROLE_IDLE;
       partition[l].writing := false;
       partition[l].bist := false;
@@ -733,8 +709,7 @@ ruleset lane_count : 1..1 do
     queue_count := 0;
     staged := STAGED_NONE;
     undefine staged_operation;
-    undefine staged_version;
-    undefine copy_ticks;
+      undefine copy_ticks;
     for l : line_t do
       staged_mask[l] := false;
     end;
