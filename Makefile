@@ -1,7 +1,12 @@
 SHELL := /bin/bash
-JOBS ?= 4
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
-.PHONY: all bench bench-line bench-top mutants early ci model signoff clean
+include flow/flow.mk
+
+LINE_EARLY_ODB = $(LINE_RESULTS)/3_3_place_gp.odb
+TOP_SYNTH = $(TOP_RESULTS)/1_2_yosys.v
+
+.PHONY: all bench bench-line bench-top mutants early early-line early-top ci ci-flow model clean
 
 all: bench
 
@@ -9,13 +14,34 @@ all: bench
 bench: bench-line bench-top
 
 bench-line:
-	signoff run signoff/vpu_line.toml --only lock,design,bench --out build/signoff/vpu_line.bench
+	signoff run signoff/vpu_line.toml --only lock,design,bench -j 4 --out build/signoff/vpu_line.bench
 
 bench-top:
-	signoff run signoff/vpu.toml --only lock,design,bench --out build/signoff/vpu.bench
+	signoff run signoff/vpu.toml --only lock,design,bench -j 4 --out build/signoff/vpu.bench
 
 mutants:
-	signoff run signoff/vpu.toml --only mutants --out build/signoff/vpu.mutants
+	signoff run signoff/vpu.toml --only mutants -j 8 --out build/signoff/vpu.mutants
+
+# EARLY TIMING CHECKS
+early: early-line early-top
+
+early-line: line-ci
+	signoff run signoff/vpu_line.toml --early $(LINE_EARLY_ODB) -j 4 --out build/signoff/vpu_line.early
+
+early-top: vpu-synth
+	signoff run signoff/vpu.toml --early $(TOP_SYNTH) -j 4 --out build/signoff/vpu.early
+
+# CI
+# The benches run beside the flow; the flow runs the partition through global
+# placement with its checks, then through placement for its views and the
+# floorplan check, then synthesizes the top for its early check.
+ci-flow: line-ci
+	$(MAKE) early-line
+	$(MAKE) line-check
+	$(MAKE) early-top
+
+ci:
+	$(MAKE) -j 3 --output-sync=target bench-line bench-top ci-flow
 
 # PROTOCOL MODELS
 model:

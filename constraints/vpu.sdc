@@ -78,21 +78,35 @@ set_input_delay {*}$core_outside -min 0.0 $rx_inputs
 set_input_delay {*}$core_outside -max $rx_budget $rx_inputs
 
 # Reset and test ports, south
-# The core reset is taken by a two-flop synchronizer outside test mode and goes
-# straight to the flops in test mode, so it has the scan ports' budget. scan_en and
-# test_mode are static while a test runs: the flow, which times at the functional
-# period, gives them no delay, so that their trees are not built for a shift budget.
-set static_budget $half_period
+# In shift mode the reset goes straight to the flops and the scan ports have half the
+# scan period. The flow times every mode at the functional period, where a shift
+# budget means nothing: there these ports get no delay, which keeps their hold
+# checks. In the functional modes scan_en and test_mode are constant and scan_out is
+# held low; scan_in still reaches the scan inputs and keeps half the period.
+set test_budget $half_period
 if {$mode eq "flow"} {
-    set static_budget 0.0
+    set test_budget 0.0
 }
-set test_inputs [get_ports {rst_n scan_in[*]}]
-set_input_delay {*}$core_outside -min 0.0 $test_inputs
-set_input_delay {*}$core_outside -max $half_period $test_inputs
-set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_outside -max $static_budget [get_ports {scan_en test_mode}]
-set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -max $half_period [get_ports {scan_out[*]}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -max $test_budget [get_ports {scan_in[*]}]
+if {$mode in {shift flow}} {
+    set test_inputs [get_ports {rst_n scan_en test_mode}]
+    set_input_delay {*}$core_outside -min 0.0 $test_inputs
+    set_input_delay {*}$core_outside -max $test_budget $test_inputs
+    set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
+    set_output_delay {*}$core_outside -max $test_budget [get_ports {scan_out[*]}]
+}
+
+# Outside test mode rst_n is asynchronous and meets only the first stage of its
+# synchronizer: that path is bounded to one core period and has no hold check.
+set reset_sampler [get_cells {u_rst_sync.meta*}]
+if {$mode in {func mbist}} {
+    # rst_n: asynchronous input, bounded
+    set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_n] -to $reset_sampler
+
+    # rst_n: asynchronous input, no hold check
+    set_false_path -hold -from [get_ports rst_n] -to $reset_sampler
+}
 
 # TAP, south
 set_input_delay {*}$tap_outside -min 0.0 [get_ports {tms tdi trst_n}]
@@ -103,11 +117,9 @@ set_output_delay {*}$tap_outside -max 20.0 [get_ports tdo]
 # CROSSINGS
 # Between tck and clk_core only two-flop synchronizers on four-phase handshakes and
 # data qualified by a synchronized acknowledge or done (the fail map and the status
-# snapshot) cross. The qualified data is
-# held from before its qualifier rises, so each crossing is bounded to one core period
-# from launch to capture, whatever the clock latencies, and has no hold check.
-# The receiving flops are named as cells, since the flow swaps them for scan flops
-# after reading the constraints, and exceptions on their old pins would be lost.
+# snapshot) cross. The qualified data is held from before its qualifier rises, so
+# each crossing is bounded to one core period from launch to capture, whatever the
+# clock latencies, and has no hold check. The receiving flops are named as cells.
 set tap_to_core [get_cells {u_tap_link.u_sync.meta*}]
 set core_to_tap [get_cells {u_tap.u_sync.meta* u_tap.fail_held* u_tap.status_held*}]
 

@@ -79,16 +79,15 @@ set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 set_input_delay {*}$outside -max $reset_budget [get_ports rst_n]
 
 # Test ports
-# scan_en and test_mode are static while a test runs: the flow, which times at the
-# functional period, gives them no delay, so that their trees are not built for a
-# shift budget.
-set static_budget $half_period
+# The flow times every mode at the functional period, where a shift budget means
+# nothing: there the test ports get no delay, which keeps their hold checks, and
+# sign-off holds them to the shift budget in shift mode.
+set test_budget $half_period
 if {$mode eq "flow"} {
-    set static_budget 0.0
+    set test_budget 0.0
 }
-set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -max $half_period [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$outside -max $static_budget [get_ports {scan_en test_mode}]
+set test_inputs [get_ports {scan_in[*] scan_en test_mode}]
+set_input_delay {*}$outside -min 0.0 $test_inputs
+set_input_delay {*}$outside -max $test_budget $test_inputs
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -max $half_period [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $test_budget [get_ports {scan_out[*]}]

@@ -335,7 +335,15 @@ A request is refused, with the refused flag and a reason code, when:
    * - 6
      - ``MODE`` write while a line is in service or an operation is pending
 
-A coefficient load is refused for reasons 1, 2 and 3.
+A coefficient load is refused for reasons 1, 2 and 3. For loads, reason 1 holds
+only until the staged operation's copy has ended; for requests it holds until the
+operation has swapped or been cancelled. When several reasons hold, the lowest
+code is reported. A request in the same cycle as a drop flag is judged on the
+flags before that cycle, and if it is accepted the drop cancels it.
+
+A drop flagged while a coefficient load is open turns the rest of that load into
+a refused load (code 2): its remaining beats are discarded and the row stays not
+loaded. A load header clears the loaded flag of its row.
 
 A staged request that is accepted while a drop correction is running waits,
 and its copy starts when the correction has swapped. Only one staged operation
@@ -404,7 +412,7 @@ Memory BIST
 
 The TAP starts memory BIST over all twelve SRAMs: March C- with solid 0 and 1
 data. A start is refused (refused bit of the MBIST register) unless no line is
-in service and no operation is pending. While BIST runs, loads and requests
+in service, no operation is pending and no coefficient load is open. While BIST runs, loads and requests
 are refused with code 3. BIST leaves every line out of service and every
 staging row not loaded, so the host must load and join again.
 

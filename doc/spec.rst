@@ -428,6 +428,37 @@ lines leaves one line in service.
 A staged request that is accepted waits while a correction runs, and starts
 its copy after the correction's swap.
 
+Ordering rules
+~~~~~~~~~~~~~~
+
+The protocol models (see the models document) needed these rules, and the RTL
+follows them:
+
+* A drop after which at most one line stays in service takes that line out of
+  service at the next swap that the sequencer makes: the swap of the correction
+  under way if there is one, otherwise the next swap window.
+* Whether a queued drop needs a pass is decided again when its pass would start.
+* A staged copy starts only when no drop is pending: no pass running or waiting
+  for its swap, no drop queued and no line waiting to leave.
+* A dropping line may be named in a join's mask, and is joined again after its
+  own swap.
+* A staged operation swaps or is cancelled within three symbol starts of its
+  request.
+* ``tone_stall`` stops tones, and with them the prefetch reads. It stops neither
+  the word commands, nor the correction pipeline, nor the load of the
+  next-coefficient register from the read register.
+* The refetch read is made at the edge that ends the cycle after the
+  ``ctl_refetch`` pulse, and it discards a prefetch read still in flight, so the
+  next-coefficient register is written once, with the group-0 word.
+* In a second pass the word commands keep an exact two-cycle cadence. A shadow
+  write (the source's 0 or a target's corrected word) waits in a one-word buffer
+  for a cycle without a read, and assertions in the partition hold that the
+  buffer is empty before the next word arrives and never waits two cycles.
+
+With gaps between tones, a one-lane first pass can take about 2.3 cycles a word
+(about 1,200 cycles), because the prefetch cycles move. The drop bound is stated
+for back-to-back symbols, where a pass takes 1,040.
+
 Power intent
 ------------
 
@@ -468,6 +499,13 @@ top's logic is the band along the south:
   between that band and the main logic further south. Every pin of the partition
   is on its south edge.
 
+The partition is 970 x 1,149 um with 88 um side channels beside its SRAMs
+(run L9), and the die is 3,990 x 1,995 um with a north band of 250 um (run T6).
+Both are larger than the plan's first estimate (880 x 990 um and 3,650 x
+1,825 um), because a 120 um north band and 48 um side channels overflowed at
+global placement (runs T1 and T2). The partition's core is sized from its
+synthesized area so that utilization is 53% after placement with scan flops.
+
 Partitions route on Metal1 to Metal5, with their grid on Metal5 and TopMetal1.
 The top routes up to TopMetal1 and feeds each rail from six TopMetal2 taps,
 three on the north edge and three on the south edge.
@@ -492,3 +530,77 @@ The worst case is a second drop at the end of a first pass:
 tones left, so fewer than about 1,400 cycles to the window) waits at most
 1,400 cycles for the swap, then runs a first pass and waits for the next
 window: 1,400 + 2,448 + 9 = 3,857 cycles.
+
+East skid depth
+~~~~~~~~~~~~~~~
+
+The stall loop holds two registers. A low ``east_ready`` in cycle t holds the
+east output register at the edge that ends t, and the same edge moves the skid's
+read pointer, so the occupancy in cycle t+1 already shows it. The stall register
+loads from that occupancy at the edge that ends t+1, and the pipeline stops at
+the edge that ends t+2. The collect register therefore still delivers beats at
+the edges that end t and t+1, so the skid holds two beats, and the east side
+holds at most three (the output register and two skid entries). The stall rises
+when the beats held plus the beat arriving at the next edge exceed two. With
+``east_ready`` at 1 the output register takes each beat at the edge it arrives,
+the count stays at one and the stall never rises, so one beat leaves per cycle.
+A skid of one entry would halve the rate.
+
+The west skid has two entries for the same reason: ``west_ready`` is a register,
+so a beat can be taken at the edge that the fall of ready follows, and one more
+waits while stage 1 holds.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition input comes from a register in the top's north band, and every
+output goes to one, so a crossing has 8.26 ns (the period less 0.25 ns of setup
+uncertainty) between a top register and a partition register. The top's share is
+the clock-to-output delay (about 0.45 ns), the repeated wire at about 0.75 ns per
+mm at the slow corner, and the fan-out to four partitions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - ports
+     - longest route
+     - top's share
+     - partition's share
+   * - ``tone_in_*``, ``row_in_*``, ``ctl_*``, ``cfg_*``, ``bank_sel``, BIST command
+     - 1,900 um
+     - 4.0 ns
+     - 4.26 ns
+   * - ``tone_out_*``, ``row_out_*``, ``bist_ready``, ``bist_fail``
+     - 1,900 um
+     - 4.0 ns
+     - 4.26 ns
+   * - ``tone_stall`` (from the east end)
+     - 3,600 um
+     - 3.5 ns
+     - 4.76 ns
+   * - ``rst_n`` (from the south band)
+     - 3,100 um
+     - 4.0 ns
+     - 4.26 ns
+   * - scan ports, ``scan_en``, ``test_mode`` in ``func`` and ``mbist``
+     - 2,000 um
+     - 4.255 ns
+     - 4.005 ns
+   * - every port in ``shift``
+     - as above
+     - 20.0 ns
+     - 19.75 ns
+
+The partition's SDC gives each port the top's share as its outside delay.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` reaches the core's registers at the third rising edge after it falls.
+The partitions' root gates and every clock gate open while reset is asserted, so
+one more edge resets every flip-flop, the collars need one edge to block their
+SRAMs and a second to drop ``A_BIST_EN``, and the link's synchronizers need two to
+clear. Sixteen cycles cover all of this with margin. ``trst_n`` reaches the TAP's
+registers at the third rising edge of ``tck``, and one more edge resets them, so
+the minimum is four ``tck`` cycles.

@@ -15,6 +15,40 @@ set ::env(VPU_VIEWS) 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
-    $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) $view
+
+# CLOCK INSERTION
+# Before the clock tree the gated clock nets are unbuffered, and the model's clock
+# insertion (min and max clock_tree_path, several ns) means nothing; at the top it
+# turned the partition's outputs 3.6 ns early. Views of a placed database without a
+# tree leave those arcs out, so the top sees the registers at the clock pin.
+if {![string match {[4-6]_*} $source]} {
+    set file [open $view]
+    set text [read $file]
+    close $file
+    set kept ""
+    set start 0
+    while {[set open [string first "timing() \{" $text $start]] >= 0} {
+        set depth 0
+        for {set end $open} {$end < [string length $text]} {incr end} {
+            set char [string index $text $end]
+            if {$char eq "\{"} {
+                incr depth
+            } elseif {$char eq "\}" && [incr depth -1] == 0} {
+                break
+            }
+        }
+        set group [string range $text $open $end]
+        append kept [string range $text $start [expr {$open - 1}]]
+        if {![string match *clock_tree_path* $group]} {
+            append kept $group
+        }
+        set start [expr {$end + 1}]
+    }
+    append kept [string range $text $start end]
+    set file [open $view w]
+    puts -nonewline $file $kept
+    close $file
+}
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef

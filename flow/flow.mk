@@ -35,7 +35,8 @@ line-gp: $(SRAM_LIBS) $(LINE_RESULTS)/hooks.stamp
 	$(LINE_ORFS) $(LINE_RESULTS)/3_3_place_gp.odb
 
 # ORFS does not track the hook scripts: a changed hook restarts the level at the floorplan.
-LINE_HOOKS = $(wildcard $(PROJECT_ROOT)/flow/vpu_line/*.tcl $(PROJECT_ROOT)/flow/*.tcl)
+SHARED_HOOKS = $(addprefix $(PROJECT_ROOT)/flow/,tracks.tcl fastroute.tcl stitch.tcl)
+LINE_HOOKS = $(wildcard $(PROJECT_ROOT)/flow/vpu_line/*.tcl) $(SHARED_HOOKS)
 
 $(LINE_RESULTS)/hooks.stamp: $(LINE_HOOKS)
 	mkdir -p $(LINE_RESULTS)
@@ -59,9 +60,10 @@ line-ci: line-gp
 line-check: line-place
 	$(LINE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_floorplan.tcl CHECK_ODB=3_6_place_repair_timing.odb RUN_LOG_NAME_STEM=check_floorplan
 
-# Timing views, one corner a session
+# Timing views, one corner a session, renewed only when the placed database is newer
 line-views: line-place
 	for corner in $(VIEW_CORNERS); do \
+	    [ $(LINE_RESULTS)/vpu_line_$$corner.lib -ot $(LINE_RESULTS)/3_6_place_repair_timing.odb ] || continue; \
 	    $(LINE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/abstract.tcl VIEW_CORNER=$$corner \
 	        RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
@@ -77,7 +79,7 @@ line-image: line-place
 	    -rd png=$(FLOW_BUILD)/vpu_line_placed.png
 
 # TOP
-TOP_HOOKS = $(wildcard $(PROJECT_ROOT)/flow/vpu/*.tcl $(PROJECT_ROOT)/flow/*.tcl)
+TOP_HOOKS = $(wildcard $(PROJECT_ROOT)/flow/vpu/*.tcl) $(SHARED_HOOKS)
 
 $(TOP_RESULTS)/hooks.stamp: $(TOP_HOOKS)
 	mkdir -p $(TOP_RESULTS)

@@ -46,6 +46,7 @@ module vpu_line_fetch (
   logic        clk_data_a;
   logic        clk_data_b;
   logic        clk_next;
+  logic        clk_zero;
   logic        clk_write;
 
   logic [2:0]  position;
@@ -59,6 +60,10 @@ module vpu_line_fetch (
   logic        prefetch_return_bank;
   logic        prefetch_ready;
   logic        prefetch_ready_bank;
+  logic        prefetch_return_zero;
+  logic        prefetch_ready_zero;
+  logic [63:0] next_word;
+  logic [63:0] zero_word;             // group 0 of the active bank
 
   logic        source_role;
   logic        target_role;
@@ -107,7 +112,7 @@ module vpu_line_fetch (
   // PREFETCH
   // The word of group g+1 is read in the cycle after the first tone of group g
   // is loaded. A first tone of a symbol always reads group 1, so a symbol cut
-  // short costs at most its own group 0.
+  // short needs no refetch.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prefetch_pending <= 1'b0;
@@ -142,13 +147,17 @@ module vpu_line_fetch (
     if (!rst_n) begin
       prefetch_return <= 1'b0;
       prefetch_return_bank <= 1'b0;
+      prefetch_return_zero <= 1'b0;
       prefetch_ready <= 1'b0;
       prefetch_ready_bank <= 1'b0;
+      prefetch_ready_zero <= 1'b0;
     end else begin
       prefetch_return <= prefetch_read;
       prefetch_return_bank <= bank_active;
+      prefetch_return_zero <= prefetch_read && (prefetch_group == 9'd0);
       prefetch_ready <= prefetch_return;
       prefetch_ready_bank <= prefetch_return_bank;
+      prefetch_ready_zero <= prefetch_return_zero;
     end
   end
 
@@ -162,8 +171,27 @@ module vpu_line_fetch (
   );
 
   always_ff @(posedge clk_next) begin
-    next_coefficient <= prefetch_ready_bank ? data_b : data_a;
+    next_word <= prefetch_ready_bank ? data_b : data_a;
   end
+
+  // GROUP 0 COPY
+  // A first tone that cuts a symbol short arrives while the prefetched word
+  // belongs to the cut symbol, and a refetch would cost more latency than
+  // the tone path has. Every first tone therefore takes group 0 from a copy,
+  // which is loaded by each read of group 0 and stays valid because the
+  // active bank is never written.
+  vpu_icg u_zero_gate (
+    .clk       (clk),
+    .enable    (prefetch_ready && prefetch_ready_zero),
+    .test_mode (test_mode),
+    .gclk      (clk_zero)
+  );
+
+  always_ff @(posedge clk_zero) begin
+    zero_word <= prefetch_ready_bank ? data_b : data_a;
+  end
+
+  assign next_coefficient = tone_first ? zero_word : next_word;
 
   // WORD COMMANDS
   assign source_role = (op == OP_FIRST_SOURCE) || (op == OP_SECOND_SOURCE);

@@ -576,9 +576,12 @@ module vpu_seq (
 
   assign monitor = service & ~dropping;
   assign staging_owned = (staged_state == STAGED_WAIT) | (staged_state == STAGED_COPY) | staged_accept;
-  assign drop_flagged = (drop_flag != 4'd0) | (drop_accept != 4'd0);
+  // An acknowledge reaches this point one cycle after its packet, when the
+  // next packet's header is already being decoded, so it counts at once.
+  assign drop_flagged = ((drop_flag & ~drop_ack) != 4'd0) | (drop_accept != 4'd0);
   assign bist_busy = bist_running | bist_start;
-  assign mode_allowed = (service == 4'd0) & ~op_pending;
+  // A request accepted in this cycle is pending for the packet behind it.
+  assign mode_allowed = (service == 4'd0) & ~op_pending & ~staged_accept;
   assign bist_allowed = mode_allowed;
 
   assign status = {

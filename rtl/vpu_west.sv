@@ -123,8 +123,8 @@ module vpu_west (
     end
   end
 
-  // A first tone that cuts a symbol stays in stage 1 and is passed once the
-  // refetch of group 0 that the cut asks for has been held for.
+  // A first tone that cuts a symbol passes at once, because the partitions
+  // take every first tone's group 0 from a copy of their own.
   assign input_drain = pass | stray | (input_valid & beat_cfg);
 
   assign cfg_valid = input_valid & beat_cfg;

@@ -83,8 +83,8 @@ set scan_flops [lmap inst [$block getInsts] {
     expr {[$inst findITerm SCD] ne "NULL" && [$inst findITerm Q] ne "NULL" ? $inst : [continue]}
 }]
 proc scan_loads {net} {
-    # Scan data inputs behind a net, the buffers that repair added to it and the
-    # test_mode gate of a scan output, and the ports
+    # Scan data inputs behind a net, the buffers and delay cells that repair added to
+    # it and the test_mode gate of a scan output, and the ports
     set inputs {}
     set ports [lmap bterm [$net getBTerms] {$bterm getName}]
     foreach iterm [$net getITerms] {
@@ -94,7 +94,7 @@ proc scan_loads {net} {
         }
         if {[[$iterm getMTerm] getName] eq "SCD"} {
             lappend inputs $iterm
-        } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match scan_gate_* [$inst getName]]} {
+        } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] || [string match scan_gate_* [$inst getName]]} {
             lassign [scan_loads [[$inst getFirstOutput] getNet]] more_inputs more_ports
             lappend inputs {*}$more_inputs
             lappend ports {*}$more_ports
@@ -109,13 +109,14 @@ for {set chain $first_chain} {$chain < $first_chain + $chains} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
     set end ""
+    set last ""
     while {$end eq ""} {
         lassign [scan_loads $net] next ports
         if {[llength $next] == 1 && ![dict exists $seen [[lindex $next 0] getInst]]} {
-            set flop [[lindex $next 0] getInst]
-            dict set seen $flop 1
+            set last [[lindex $next 0] getInst]
+            dict set seen $last 1
             incr length
-            set net [[$flop findITerm Q] getNet]
+            set net [[$last findITerm Q] getNet]
         } else {
             set end $ports
             if {$end eq ""} {
@@ -129,6 +130,19 @@ for {set chain $first_chain} {$chain < $first_chain + $chains} {incr chain} {
         miss "chain $chain is empty"
     } else {
         pass "chain $chain: $length flops from scan_in\[$chain\] to scan_out\[$chain\]"
+    }
+
+    # No chain ends on the first stage of a synchronizer, a flop whose output feeds
+    # only the data input of another flop.
+    if {$last ne ""} {
+        set loads [lmap iterm [[[$last findITerm Q] getNet] getITerms] {
+            set scan_load [expr {[[$iterm getMTerm] getName] eq "SCD" || [string match scan_gate_* [[$iterm getInst] getName]]}]
+            expr {[$iterm isInputSignal] && !$scan_load ? $iterm : [continue]}
+        }]
+        if {[llength $loads] == 1 && [[lindex $loads 0] getMTerm] ne "NULL"
+            && [[[lindex $loads 0] getMTerm] getName] eq "D"} {
+            miss "chain $chain ends on [$last getName], which feeds only a flop's data input"
+        }
     }
 }
 # Flops that the flow keeps off the chains (the TAP's) are left out.
@@ -354,6 +368,46 @@ if {$level eq "vpu"} {
         }
     }
     pass "staging SRAMs checked"
+
+    # Partition chains: scan_in[j] reaches a partition's scan_in[k], and its scan_out[k]
+    # reaches scan_out[j] through the test_mode gate.
+    proc source_of {net} {
+        # The driver behind a net and any buffers and delay cells that repair added
+        while {[set driver [$net getFirstOutput]] ne "NULL"} {
+            set inst [$driver getInst]
+            if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+                return $driver
+            }
+            set net [[$inst findITerm A] getNet]
+        }
+        return [lindex [$net getBTerms] 0]
+    }
+    foreach line $lines {
+        foreach bit {0 1} {
+            set input [source_of [[$line findITerm "scan_in\[$bit\]"] getNet]]
+            if {$input eq "" || ![regexp {^scan_in\[(\d+)\]$} [$input getName] -> chain]} {
+                miss "[$line getName]/scan_in\[$bit\] comes from no scan input"
+                continue
+            }
+            set gate [source_of [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+            set ok 0
+            # Repair may swap the gate's inputs.
+            if {$gate ne "" && ![string match *dbBTerm $gate] && [string match scan_gate_* [[$gate getInst] getName]]} {
+                foreach input {A B} {
+                    set from [source_of [[[$gate getInst] findITerm $input] getNet]]
+                    if {$from ne "" && ![string match *dbBTerm $from] && [$from getInst] eq $line
+                        && [[$from getMTerm] getName] eq "scan_out\[$bit\]"} {
+                        set ok 1
+                    }
+                }
+            }
+            if {$ok} {
+                pass "chain $chain through [$line getName]"
+            } else {
+                miss "chain $chain does not pass [$line getName] to scan_out\[$chain\] through the test_mode gate"
+            }
+        }
+    }
 
     # Six TopMetal2 taps per rail, three along each long edge (within 100 um of it)
     set reach [expr {100 * $dbu}]

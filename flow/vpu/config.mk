@@ -9,6 +9,8 @@ export DESIGN_NICKNAME = vpu
 # The partition is a macro here: its RTL stays out, and its Liberty view defines it.
 export VERILOG_FILES ?= $(filter-out $(PROJECT_ROOT)/rtl/vpu_line%,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/vpu.sdc
+# ORFS clears SDC_FILE after synthesis; the hooks read the constraints under this name.
+export CONSTRAINTS = $(SDC_FILE)
 export NUM_CORES = 4
 
 # LIBRARIES

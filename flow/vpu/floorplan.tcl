@@ -34,16 +34,14 @@ proc expand {block names} {
     return $pins
 }
 
-# Places pins along one edge from a centre point outwards, on a layer whose tracks
-# have the given pitch; the pin at index centre_index takes the centre itself.
-proc place_edge {pins edge layer centre pitch centre_index} {
-    global die dbu
+# Places pins along one edge (at x for the west and east edges) from a centre point
+# outwards, at a pitch of whole tracks; the pin at index centre_index takes the centre.
+proc place_edge {pins edge x layer centre pitch centre_index} {
     set index 0
     foreach pin $pins {
         set offset [expr {($index - $centre_index) * $pitch}]
         if {$edge in {west east}} {
-            set x [expr {$edge eq "west" ? [$die xMin] : [$die xMax]}]
-            set location [list [expr {double($x) / $dbu}] [expr {$centre + $offset}]]
+            set location [list $x [expr {$centre + $offset}]]
             set size {1.0 0.24}
         } else {
             set location [list [expr {$centre + $offset}] 0]
@@ -61,18 +59,18 @@ set band_centre [expr {round($band_centre / 0.42) * 0.42}]
 
 # West: tone input, bit 0 lowest
 set west [expand $block {west_ready west_valid west_first west_cfg west_data}]
-place_edge $west west Metal3 $band_centre 1.26 [expr {[llength $west] / 2}]
+place_edge $west west [expr {double([$die xMin]) / $dbu}] Metal3 $band_centre 1.26 [expr {[llength $west] / 2}]
 
 # East: tone output, bit 0 lowest
 set east [expand $block {east_ready east_valid east_first east_data}]
-place_edge $east east Metal3 $band_centre 1.26 [expr {[llength $east] / 2}]
+place_edge $east east [expr {double([$die xMax]) / $dbu}] Metal3 $band_centre 1.26 [expr {[llength $east] / 2}]
 
 # South: test and receive tap to the west of the clock, reset, TAP and scan outputs to the east
 set west_of_clock [expand $block {scan_en test_mode scan_in rx_valid rx_first rx_quiet rx_data}]
 set east_of_clock [expand $block {rst_n tck tms tdi trst_n tdo scan_out}]
 set south [concat $west_of_clock clk_core $east_of_clock]
 set middle [expr {round(double([$die xMin] + [$die xMax]) / 2 / $dbu / 0.48) * 0.48}]
-place_edge $south south Metal4 $middle 2.4 [llength $west_of_clock]
+place_edge $south south 0 Metal4 $middle 2.4 [llength $west_of_clock]
 
 set placed [llength [concat $west $east $south]]
 if {$placed != [llength [lmap bterm [$block getBTerms] {expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : 1}}]]} {
@@ -89,5 +87,14 @@ foreach pin $east {
 close $order
 
 # SCAN FLOPS
-# Flops become scan flops before the power grid, which scan_replace cannot cross.
+# scan_replace crashes once the power grid is built, so the flops are swapped here.
 scan_replace
+
+# Constraints on the swapped flops
+# scan_replace puts a new instance in place of each flop, and an exception that named
+# one loses its endpoints and then covers every path of its clock. The exceptions are
+# removed and the constraints read again.
+foreach clock [all_clocks] {
+    sta::unset_path_exceptions -setup -hold -from $clock
+}
+read_sdc $::env(CONSTRAINTS)

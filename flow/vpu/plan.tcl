@@ -3,7 +3,7 @@
 # its pins face the north band between them.
 set line_master_name vpu_line
 set sram_master_name RM_IHPSG13_1P_512x64_c2_bm_bist
-set channel 30.0                   ;# between partitions
+set channel 29.76                  ;# between partitions, at most 30 um in whole sites
 set north_band 250.0               ;# between the partitions and the staging SRAMs
 set margin 10.08
 lassign $::env(MACRO_PLACE_HALO) keepout

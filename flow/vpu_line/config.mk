@@ -11,10 +11,12 @@ export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/vpu_line*.sv)) \
                         $(PROJECT_ROOT)/rtl/vpu_sram.sv \
                         $(PROJECT_ROOT)/rtl/vpu_icg.sv
 export SDC_FILE = $(PROJECT_ROOT)/constraints/vpu_line.sdc
+# ORFS clears SDC_FILE after synthesis; the hooks read the constraints under this name.
+export CONSTRAINTS = $(SDC_FILE)
 export NUM_CORES = 4
 
 # LIBRARIES
-# The SRAM's Liberty is read from a run-time copy made by flow.mk (see there).
+# The SRAM's Liberty is read from a run-time copy that flow.mk makes.
 SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAM_VIEWS = $(PROJECT_ROOT)/build/flow/kit
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef

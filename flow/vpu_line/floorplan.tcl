@@ -57,5 +57,14 @@ foreach pin $pins {
 }
 
 # SCAN FLOPS
-# Flops become scan flops before the power grid, which scan_replace cannot cross.
+# scan_replace crashes once the power grid is built, so the flops are swapped here.
 scan_replace
+
+# Constraints on the swapped flops
+# scan_replace puts a new instance in place of each flop, and an exception that named
+# one loses its endpoints and then covers every path of its clock. The exceptions are
+# removed and the constraints read again.
+foreach clock [all_clocks] {
+    sta::unset_path_exceptions -setup -hold -from $clock
+}
+read_sdc $::env(CONSTRAINTS)

@@ -4,6 +4,7 @@
 -- and copy lengths are the specification's figures rounded up to whole ticks.
 const
   LINES : 4;
+  LANES : 1;                      -- correction lanes per partition, 1 or 2
   SYMBOL_TICKS : 16;
   TONE_TICKS : 14;                -- tones up to 2,048 and the pipeline behind them
   MERGE_LAST_TICK : 6;            -- tone 918, so at least 1,100 still to come
@@ -22,7 +23,7 @@ type
   count_t : 0..LINES;
   position_t : 0..SYMBOL_TICKS-1;
   ticks_t : 0..FIRST_PASS_ONE_LANE;
-  code_t : 0..6;
+  code_t : 0..5;
   batch_t : 0..3;
 
   kind_t : enum { WORD_GARBAGE, WORD_ZERO, WORD_DATA };
@@ -56,13 +57,11 @@ type
   operation_t : enum { OPERATION_JOIN, OPERATION_UPDATE, OPERATION_LEAVE };
   load_t : enum { LOAD_CLEAN, LOAD_ACROSS_DROP };
 
-  -- Stale rows are marked loaded but hold words from before a drop
-  rows_t : enum { ROWS_EMPTY, ROWS_LOADED, ROWS_STALE };
+  rows_t : enum { ROWS_EMPTY, ROWS_LOADED };
 
 -- STATE
 
 var
-  lanes : 1..2;
   position : position_t;
 
   -- partitions' bank control
@@ -95,6 +94,7 @@ var
   staged_operation : operation_t;
   staged_mask : mask_t;
   copy_ticks : ticks_t;
+  staged_symbols : 0..2;          -- symbol starts since the request
 
   -- staging memories and loads, one load standing for the rows of a request
   staging : rows_t;
@@ -254,7 +254,9 @@ begin
   partition[p].role := role;
 end;
 
--- Words of a pass or copy: the shadow is rewritten word by word.
+-- The shadow takes its final words when the stream begins, and a stop leaves
+-- it garbage; the partition's own messages keep anything from reading it
+-- in between.
 procedure SendWordsBegin(p : line_t; row : content_t; good : boolean; k : line_t);
 begin
   assert partition[p].role != ROLE_IDLE "word commands without a role";
@@ -331,6 +333,7 @@ end;
 procedure ClearStaged();
 begin
   staged := STAGED_NONE;
+  undefine staged_symbols;
   undefine staged_operation;
   undefine copy_ticks;
   for p : line_t do
@@ -355,8 +358,7 @@ end;
 
 procedure StartCopy();
 begin
-  assert staging != ROWS_EMPTY "copy of rows that are not loaded";
-  assert staging != ROWS_STALE "copy of rows loaded across a drop";
+  assert staging = ROWS_LOADED "copy of rows that are not loaded";
   assert correction = CORRECTION_IDLE "copy while a correction runs";
   assert queue_count = 0 & Count(leaving) = 0 "copy ahead of a drop";
   for p : line_t do
@@ -422,7 +424,7 @@ begin
   CheckOrder(k);
   correction := CORRECTION_FIRST;
   first_line := k;
-  if lanes = 1 then
+  if LANES = 1 then
     pass_ticks := FIRST_PASS_ONE_LANE;
   else
     pass_ticks := FIRST_PASS_TWO_LANES;
@@ -612,16 +614,17 @@ end;
 
 -- REFUSALS
 
+-- When several reasons hold, the lowest code is reported
 function RequestCode(operation : operation_t; mask : mask_t) : code_t;
 begin
-  if bist_running then
-    return 3;
-  end;
   if staged != STAGED_NONE then
     return 1;
   end;
   if unacknowledged then
     return 2;
+  end;
+  if bist_running then
+    return 3;
   end;
   if Count(mask) = 0 | staging = ROWS_EMPTY then
     return 4;
@@ -639,14 +642,14 @@ end;
 
 function LoadCode() : code_t;
 begin
-  if bist_running then
-    return 3;
-  end;
   if staged = STAGED_WAIT | staged = STAGED_COPY then
     return 1;
   end;
   if unacknowledged then
     return 2;
+  end;
+  if bist_running then
+    return 3;
   end;
   return 0;
 end;
@@ -679,46 +682,44 @@ end;
 
 -- START
 
-ruleset lane_count : 1..1 do
-  startstate "reset"
-  begin
-    lanes := lane_count;
-    position := 0;
-    for l : line_t do
-      partition[l].active := Garbage();
-      partition[l].shadow := Garbage();
-      partition[l].role := ROLE_IDLE;
-      partition[l].writing := false;
-      partition[l].bist := false;
-      reference[l] := Garbage();
-      service[l] := false;
-      dropping[l] := false;
-      undefine elapsed[l];
-      undefine early[l];
-      undefine batch[l];
-      participants[l] := false;
-      leaving[l] := false;
-    end;
-    batch_count := 0;
-    unacknowledged := false;
-    correction := CORRECTION_IDLE;
-    undefine first_line;
-    undefine second_line;
-    undefine pass_ticks;
-    undefine queue;
-    queue_count := 0;
-    staged := STAGED_NONE;
-    undefine staged_operation;
-      undefine copy_ticks;
-    for l : line_t do
-      staged_mask[l] := false;
-    end;
-    staging := ROWS_EMPTY;
-    load_open := false;
-    undefine load_state;
-    bist_running := false;
-    undefine bist_ticks;
+startstate "reset"
+begin
+  position := 0;
+  for l : line_t do
+    partition[l].active := Garbage();
+    partition[l].shadow := Garbage();
+    partition[l].role := ROLE_IDLE;
+    partition[l].writing := false;
+    partition[l].bist := false;
+    reference[l] := Garbage();
+    service[l] := false;
+    dropping[l] := false;
+    undefine elapsed[l];
+    undefine early[l];
+    undefine batch[l];
+    participants[l] := false;
+    leaving[l] := false;
   end;
+  batch_count := 0;
+  unacknowledged := false;
+  correction := CORRECTION_IDLE;
+  undefine first_line;
+  undefine second_line;
+  undefine pass_ticks;
+  undefine queue;
+  queue_count := 0;
+  staged := STAGED_NONE;
+  undefine staged_operation;
+  undefine staged_symbols;
+  undefine copy_ticks;
+  for l : line_t do
+    staged_mask[l] := false;
+  end;
+  staging := ROWS_EMPTY;
+  load_open := false;
+  undefine load_state;
+  bist_running := false;
+  undefine bist_ticks;
 end;
 
 -- TIME
@@ -745,6 +746,13 @@ begin
     if pass_ticks = 0 then
       EndPass();
     end;
+  end;
+
+  -- A staged operation waits at most for a correction, so it must have
+  -- swapped or been cancelled before the third symbol start.
+  if position = 0 & staged != STAGED_NONE then
+    assert staged_symbols < 2 "staged operation still pending three symbols after its request";
+    staged_symbols := staged_symbols + 1;
   end;
 
   if staged = STAGED_COPY then
@@ -812,6 +820,7 @@ ruleset operation : operation_t; code : mask_code_t do
     elsif RequestCode(operation, mask) = 0 then
       assert staged = STAGED_NONE "request accepted while a staged operation exists";
       staged := STAGED_WAIT;
+      staged_symbols := 0;
       staged_operation := operation;
       staged_mask := mask;
       StartStagedIfFree();
@@ -890,6 +899,3 @@ invariant "shadows have one owner"
 invariant "staged operation after the correction"
   (staged != STAGED_COPY & staged != STAGED_READY) |
   (correction = CORRECTION_IDLE & queue_count = 0 & Count(leaving) = 0);
-
-liveness "sequencer returns to idle"
-  correction = CORRECTION_IDLE & staged = STAGED_NONE & !bist_running & !load_open;

@@ -9,7 +9,7 @@ without notice, the remaining lines' coefficients are rebuilt and swapped in
 within two symbols. The unit (`vpu`) holds four copies of one hardened partition
 (`vpu_line`, one per line) and twelve 512x64 SRAMs.
 
-![placed partition](runs/img/vpu_line_place.png)
+![placed unit](runs/img/vpu_place.png)
 
 The design is **not signed off**. It has reached detailed placement at both
 levels; routing, GDS and the full sign-off run are the next step. What is open
