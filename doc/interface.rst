@@ -242,6 +242,10 @@ The opcode is ``west_data[95:88]``.
        each with one word in [63:0], written to consecutive addresses of the
        row's staging memory
 
+Each packet is handled with the effects of every earlier packet in place, for
+example an acknowledge before a load, or an accepted request before a ``MODE``
+write.
+
 Packet errors set the packet error flag:
 
 * an unknown opcode, a word count of 0 or above 512, or a start address plus

@@ -246,7 +246,9 @@ Cycle t below is a cycle at the partition's ports.
   ``ctl_refetch``, the partition reads group 0 from its active bank. The top
   holds the first tone of the next symbol until 6 cycles after the change or
   the pulse at the partition's port. After group 511 the prefetch wraps to
-  group 0, so back-to-back symbols need no hold.
+  group 0, so back-to-back symbols need no hold. Every first tone takes group 0
+  from a copy that each read of group 0 loads, so a symbol that is cut short
+  needs no hold either.
 * Word commands. A word command in cycle t reads the bank word at the edge
   that ends cycle t+1. A source's word is on ``row_out`` in cycle t+3. The top
   registers the row bus once, so targets see it on ``row_in`` in cycle t+4.

@@ -92,6 +92,8 @@ module vpu (
   logic             bist_busy;
   logic             mode_allowed;
   logic             bist_allowed;
+  logic             bist_start_allowed;
+  logic             load_open;
   logic [3:0]       loaded_clear;
   logic [31:0]      status;
 
@@ -218,6 +220,7 @@ module vpu (
     .request_mask   (request_mask),
     .status_clear   (status_clear),
     .drop_ack       (drop_ack),
+    .load_open      (load_open),
     .refuse_valid   (pkt_refuse_valid),
     .refuse_code    (pkt_refuse_code),
     .packet_error   (packet_error)
@@ -571,6 +574,10 @@ module vpu (
     .mbist_fail      (mbist_fail)
   );
 
+  // A BIST start is refused while a load is open, since both would write the
+  // staging memories.
+  assign bist_start_allowed = bist_allowed & ~load_open;
+
   vpu_tap_link u_tap_link (
     .clk_core        (clk_core),
     .rst_n           (core_rst_n),
@@ -578,7 +585,7 @@ module vpu (
     .bist_ack        (bist_ack),
     .status_req      (status_req),
     .status_ack      (status_ack),
-    .bist_allowed    (bist_allowed),
+    .bist_allowed    (bist_start_allowed),
     .bist_start      (bist_start),
     .mbist_refused   (mbist_refused),
     .tap_aborted     (tap_aborted),

@@ -36,6 +36,7 @@ module vpu_pkt (
   output logic [3:0]  request_mask,
   output logic [5:0]  status_clear,
   output logic [3:0]  drop_ack,
+  output logic        load_open,        // a load is open and taking words
   output logic        refuse_valid,
   output logic [2:0]  refuse_code,
   output logic        packet_error
@@ -57,6 +58,7 @@ module vpu_pkt (
   localparam logic [2:0] CODE_MODE = 3'd6;
 
   logic        header;
+  logic        load_dropped;
   logic        data_beat;
   logic [7:0]  opcode;
   logic [7:0]  address;
@@ -122,6 +124,11 @@ module vpu_pkt (
   assign load_cut = load_active & (header | tone_beat);
   assign load_word = load_active & data_beat;
   assign load_last = load_word & (load_left == 10'd1);
+  assign load_open = load_active & ~load_discard;
+
+  // A drop in the middle of a load refuses the rest of it, so that a row
+  // loaded with coefficients from before the drop never counts as loaded.
+  assign load_dropped = load_open & drop_flagged & ~load_beat;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -145,7 +152,7 @@ module vpu_pkt (
         load_next <= load_next + 9'd1;
         load_left <= load_left - 10'd1;
       end
-      if (bist_start) begin
+      if (load_dropped) begin
         load_discard <= 1'b1;
       end
     end
@@ -180,7 +187,7 @@ module vpu_pkt (
   always_comb begin
     loaded_set = 4'd0;
     loaded_cut = 4'd0;
-    if (load_last & load_full & ~load_discard) begin
+    if (load_last & load_full & ~load_discard & ~load_dropped) begin
       loaded_set[load_target] = 1'b1;
     end
     if (load_cut & ~load_discard) begin
@@ -236,8 +243,15 @@ module vpu_pkt (
       drop_ack <= (write_beat & (address == ADDRESS_DROP_ACK)) ? value[3:0] : 4'd0;
 
       refuse_valid <= (load_beat & load_refusal)
+                    | load_dropped
                     | (write_beat & (address == ADDRESS_MODE) & ~mode_allowed);
-      refuse_code <= load_beat ? load_refusal_code : CODE_MODE;
+      if (load_beat) begin
+        refuse_code <= load_refusal_code;
+      end else if (load_dropped) begin
+        refuse_code <= CODE_DROP;
+      end else begin
+        refuse_code <= CODE_MODE;
+      end
 
       packet_error <= load_cut
                     | (data_beat & ~load_active)
