@@ -31,7 +31,10 @@ line-synth: $(SRAM_LIBS)
 line-floorplan: $(SRAM_LIBS) $(LINE_RESULTS)/hooks.stamp
 	$(LINE_ORFS) floorplan
 
+# The flow has no file rule that reaches global placement from an empty folder,
+# so the floorplan is made by its own target first.
 line-gp: $(SRAM_LIBS) $(LINE_RESULTS)/hooks.stamp
+	$(LINE_ORFS) floorplan
 	$(LINE_ORFS) $(LINE_RESULTS)/3_3_place_gp.odb
 
 # ORFS does not track the hook scripts: a changed hook restarts the level at the floorplan.
