@@ -69,3 +69,8 @@ reason = "scan flops, chains and the scan_out gates are added by the flow after 
 # POWER
 [power]
 workload = "test=workload"
+
+# FAULTS
+[[fault]]
+patch = "tests/faults/mbist_stuck_bit.patch"
+fails = "bench"
