@@ -25,20 +25,22 @@ mutants:
 # EARLY TIMING CHECKS
 early: early-line early-top
 
-early-line: line-ci
+early-line: line-gp
 	signoff run signoff/vpu_line.toml --early $(LINE_EARLY_ODB) -j 4 --out build/signoff/vpu_line.early
 
 early-top: vpu-synth
 	signoff run signoff/vpu.toml --early $(TOP_SYNTH) -j 4 --out build/signoff/vpu.early
 
 # CI
-# The benches run beside the flow; the flow runs the partition through global
+# The benches run beside the flow. The flow runs the partition through global
 # placement with its checks, then through placement for its views and the
-# floorplan check, then synthesizes the top for its early check.
+# floorplan check, then the top through synthesis for its early check and
+# through placement for its floorplan check.
 ci-flow: line-ci
 	$(MAKE) early-line
 	$(MAKE) line-check
 	$(MAKE) early-top
+	$(MAKE) vpu-check
 
 ci:
 	$(MAKE) -j 3 --output-sync=target bench-line bench-top ci-flow

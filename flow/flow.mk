@@ -28,13 +28,14 @@ $(KIT_VIEWS)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 line-synth: $(SRAM_LIBS)
 	$(LINE_ORFS) synth
 
+# The flow has no rule for 2_1_floorplan.sdc, so from an empty folder the
+# floorplan steps are run by name once synthesis is there.
 line-floorplan: $(SRAM_LIBS) $(LINE_RESULTS)/hooks.stamp
+	$(LINE_ORFS) synth
+	test -f $(LINE_RESULTS)/2_1_floorplan.sdc || $(LINE_ORFS) do-floorplan
 	$(LINE_ORFS) floorplan
 
-# The flow has no file rule that reaches global placement from an empty folder,
-# so the floorplan is made by its own target first.
-line-gp: $(SRAM_LIBS) $(LINE_RESULTS)/hooks.stamp
-	$(LINE_ORFS) floorplan
+line-gp: line-floorplan
 	$(LINE_ORFS) $(LINE_RESULTS)/3_3_place_gp.odb
 
 # ORFS does not track the hook scripts: a changed hook restarts the level at the floorplan.
@@ -47,7 +48,7 @@ $(LINE_RESULTS)/hooks.stamp: $(LINE_HOOKS)
 	touch $@
 
 # Detailed placement, then setup and hold repair on the placed database
-line-place: $(SRAM_LIBS) $(LINE_RESULTS)/hooks.stamp
+line-place: line-floorplan
 	$(LINE_ORFS) place_repair_timing
 
 # Fails on an unconstrained endpoint, an SDC error, an illegal macro or an open supply,
@@ -93,9 +94,11 @@ vpu-synth: $(SRAM_LIBS) line-views
 	$(TOP_ORFS) synth
 
 vpu-floorplan: $(SRAM_LIBS) line-views $(TOP_RESULTS)/hooks.stamp
+	$(TOP_ORFS) synth
+	test -f $(TOP_RESULTS)/2_1_floorplan.sdc || $(TOP_ORFS) do-floorplan
 	$(TOP_ORFS) floorplan
 
-vpu-place: $(SRAM_LIBS) line-views $(TOP_RESULTS)/hooks.stamp
+vpu-place: vpu-floorplan
 	$(TOP_ORFS) place_repair_timing
 
 vpu-check: vpu-place
