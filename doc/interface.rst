@@ -407,7 +407,8 @@ last beat arrives:
   rises by one, and at ``DROP_RUN`` the line drops and the count returns to 0;
 * else the count returns to 0.
 
-A new ``rx_first`` before the last beat restarts the symbol. A detector counts
+A new ``rx_first`` before the last beat restarts the symbol. The drop is
+flagged two to four cycles after the symbol's last beat at the port. A detector counts
 only while its line is in service, not dropping, and ``DROP_RUN`` is not 0;
 otherwise its count is 0.
 

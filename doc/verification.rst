@@ -169,10 +169,10 @@ Where the interface specification leaves a choice, the bench takes the
 following reading. A change of the specification on any of them changes the
 bench.
 
-* A drop is flagged two cycles after the last beat of the upstream symbol that
-  completes the run: one cycle in the receive tap register and one in the
-  detector's pulse register. A leave is counted from the cycle its packet is
-  taken.
+* A drop is taken as flagged two cycles after the last beat of the upstream
+  symbol that completes the run, the earliest that the interface specification
+  allows, so ``drop_to_swap_cycles`` is an upper bound by up to two cycles. A
+  leave is counted from the cycle its packet is taken.
 * When a request meets several refusal reasons, the lowest code is reported.
   After a drop every loaded flag is clear, so a staged request before the
   acknowledge meets codes 2 and 4, and the bench expects 2.
@@ -201,3 +201,9 @@ What is not checked
 * Scan shift is not simulated here.
 * Which of two requests wins when a drop meets a staged operation that is just
   swapping is not tested: the bench keeps its drops away from such edges.
+* The counterexamples of the protocol models (the models document, M1 to M6)
+  are not yet cases of the bench. M1 (a BIST start while a load is open) and M3
+  (a drop in the middle of a load) changed the RTL, and no run exercises either.
+* Coverage, mutants and gate-level simulation have not been run to completion:
+  the mutation test's run with no mutant failed, because Yosys reads the
+  correction engine differently from Verilator.

@@ -1076,8 +1076,9 @@ module vpu_tb;
           reset_low_edge = cycle;
         end
 
-        // Transfers until the registers take the reset, then everything in flight is gone
-        if (cycle <= reset_low_edge + RESET_DELAY)
+        // Transfers until the registers take the reset, then everything in flight is gone.
+        // Before the first reset has acted the outputs come from a random start, so they are not judged.
+        if (cycle <= reset_low_edge + RESET_DELAY && !first_reset)
           handle_transfers();
         if (cycle == reset_low_edge + RESET_DELAY)
           model_reset();
@@ -2127,6 +2128,18 @@ module vpu_tb;
     wait_west_empty();
     check_status("code 4 after BIST", 32'd0);
     push_write(REG_STATUS_CLEAR, 32'h0000FC00);
+
+    // BIST during an open load is refused, and the load completes (protocol model case M1)
+    make_row(0);
+    push_load(0, 0, GROUPS, GROUPS);
+    wait_cycles(20);
+    start_mbist(mbist);
+    tap_idle(8);
+    read_mbist(mbist);
+    if (mbist[14] !== 1'b1 || mbist[13] !== 1'b0)
+      fail($sformatf("BIST during a load not refused (register %h)", mbist));
+    wait_west_empty();
+    check_status("load after refused BIST", 32'd0);
 
     // BIST during the first join is refused
     load_rows(4'b1111);

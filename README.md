@@ -18,7 +18,32 @@ stands in `signoff/pending`.
 Targets and results
 -------------------
 
-FIGURES
+Figures from the bench at commit e1d5ac3 (`signoff run signoff/vpu.toml --only bench`,
+workload run) and from the flow runs L9 and T6 (`runs/runs.rst`). No figure comes
+from a routed layout yet.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| throughput: one 106a symbol, first to last east transfer | at most 2,048 cycles | 2,048 | bench, workload |
+| tone in to precoded tone out | at most 11 cycles | 9 | bench, workload |
+| drop detection to corrected banks in use | at most 4,896 cycles | 2,529 | bench, workload |
+| bench runs on the RTL | all pass | 11 of 11 | bench |
+| partition setup, placed, slow corner, ideal clocks | WNS at least -0.43 ns | +0.088 ns | L9 |
+| top setup, placed, slow corner, ideal clocks | WNS at least -0.43 ns | -0.093 ns | T6 |
+| hold, placed, fast corner | at least 0 | +0.008 / +0.011 ns | L9 / T6 |
+| partition utilization after placement | 53% | 52.5% | L9 |
+| outline | 2:1 | 3,990.24 x 1,995.12 um | T6 |
+| channels between partitions | at most 30 um | 29.76 um | T6 |
+| placed instances, partition and top's own | about 18,000 and 13,000 | 28,366 and 20,428 | L9, T6 |
+| sign-off at both levels | SIGNOFF PASS | not run | |
+| static IR drop at 1.25x full load | at most 2% per rail | not run | |
+| idle and two-line power | at most 15% and 60% of full load | not run | |
+| memory BIST on the final netlist | passes | passes on the RTL only | bench, mbist |
+
+The placed instance counts are well over the plan's estimates (about 133,900 in
+all against about 85,000). Scan flops, the flow's buffering and repair add about
+60% to the synthesized count, and the drop detectors' squares make the top's own
+logic larger than planned.
 
 Documents
 ---------
