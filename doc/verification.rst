@@ -201,9 +201,10 @@ What is not checked
 * Scan shift is not simulated here.
 * Which of two requests wins when a drop meets a staged operation that is just
   swapping is not tested: the bench keeps its drops away from such edges.
-* The counterexamples of the protocol models (the models document, M1 to M6)
-  are not yet cases of the bench. M1 (a BIST start while a load is open) and M3
-  (a drop in the middle of a load) changed the RTL, and no run exercises either.
+* Of the counterexamples of the protocol models (the models document, M1 to
+  M6), only M1 (a BIST start while a load is open, in ``mbist``) is a case of the
+  bench. M3 (a drop in the middle of a load) changed the RTL, and no run
+  exercises it yet.
 * Coverage, mutants and gate-level simulation have not been run to completion:
   the mutation test's run with no mutant failed, because Yosys reads the
   correction engine differently from Verilator.
