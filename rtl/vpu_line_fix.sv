@@ -401,10 +401,19 @@ module vpu_line_fix #(
         end
       end
     end
+
+    // Fields are written at constant positions. A write at a variable base
+    // becomes a part-select with a negative base in the netlist that Yosys
+    // writes, which Verilator 5 reads as zero instead of partly in range.
     new_word = 64'd0;
     new_word[63:60] = new_exponent;
-    new_word[20 * field_own[0] +: 20] = {part_value[0], part_value[1]};
-    new_word[20 * field_own[1] +: 20] = {part_value[2], part_value[3]};
+    for (int field = 0; field < 3; field++) begin
+      if (2'(field) == field_own[0]) begin
+        new_word[20 * field +: 20] = {part_value[0], part_value[1]};
+      end else if (2'(field) == field_own[1]) begin
+        new_word[20 * field +: 20] = {part_value[2], part_value[3]};
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
