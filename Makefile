@@ -20,7 +20,7 @@ bench-top:
 	signoff run signoff/vpu.toml --only lock,design,bench -j 4 --out build/signoff/vpu.bench
 
 mutants:
-	signoff run signoff/vpu.toml --only mutants -j 8 --out build/signoff/vpu.mutants
+	signoff run signoff/vpu.toml --only mutants -j 6 --out build/signoff/vpu.mutants
 
 # EARLY TIMING CHECKS
 early: early-line early-top
@@ -43,7 +43,7 @@ ci-flow: line-ci
 	$(MAKE) vpu-check
 
 ci:
-	$(MAKE) -j 3 --output-sync=target bench-line bench-top ci-flow
+	$(MAKE) -j 4 --output-sync=target bench-line bench-top mutants ci-flow
 
 # PROTOCOL MODELS
 model:

@@ -28,6 +28,7 @@ from a routed layout yet.
 | tone in to precoded tone out | at most 11 cycles | 9 | bench, workload |
 | drop detection to corrected banks in use | at most 4,896 cycles | 2,529 | bench, workload |
 | bench runs on the RTL | all pass | 11 of 11 | bench |
+| mutants caught, all modules and control logic | 85% and 70% | 70% and 65% (open) | mutants |
 | partition setup, placed, slow corner, ideal clocks | WNS at least -0.43 ns | +0.088 ns | L9 |
 | top setup, placed, slow corner, ideal clocks | WNS at least -0.43 ns | -0.093 ns | T6 |
 | hold, placed, fast corner | at least 0 | +0.008 / +0.011 ns | L9 / T6 |
@@ -70,7 +71,8 @@ Use
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off of function at both levels, the partition flow through global placement with its checks, and the early timing checks |
+| `bash .ci/run` | the test command: sign-off of function (design, bench, mutants) at both levels, the partition flow through global placement with its checks, the early timing checks of both levels and the floorplan checks of both placed levels (about 10 minutes) |
+| `make mutants` | the mutation test of the bench |
 | `make bench` | the top-level bench on the RTL through `signoff`, at both levels |
 | `make line-place`, `make vpu-place` | the flow of each level through detailed placement |
 | `make model` | the Murphi models (outside CI) |
