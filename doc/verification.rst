@@ -208,3 +208,12 @@ What is not checked
 * Coverage, mutants and gate-level simulation have not been run to completion:
   the mutation test's run with no mutant failed, because Yosys reads the
   correction engine differently from Verilator.
+* From a random start state (Verilator with ``--x-initial unique`` and
+  ``+verilator+rand+reset+2``), three of six seeds tripped an assertion in the
+  partition (``vpu_line_fix`` row alignment, ``vpu_line_fetch`` read collision)
+  in the cycle in which the first reset ends. The cause is not yet found. The
+  RTL bench of sign-off starts from zeros and passes.
+* The mutation test's survivors include a collar whose BIST port is never opened
+  and an MBIST controller that does not wait for the collars: with a fault-free
+  memory the bench cannot tell a March test that ran from one that made no
+  access.
