@@ -202,9 +202,12 @@ What is not checked
 * Which of two requests wins when a drop meets a staged operation that is just
   swapping is not tested: the bench keeps its drops away from such edges.
 * Of the counterexamples of the protocol models (the models document, M1 to
-  M6), only M1 (a BIST start while a load is open, in ``mbist``) is a case of the
-  bench. M3 (a drop in the middle of a load) changed the RTL, and no run
-  exercises it yet.
+  M6), M1 (a BIST start while a load is open, in ``mbist``) and M3 (a drop in
+  the middle of a load, in ``staged``) are cases of the bench. M3 checks the
+  specified outcome (refused with code 2, row not loaded, code 4 for a request
+  on it), which the RTL also reaches without discarding the rest of the load,
+  so the case does not see whether the rest of the load is written. M2 and M4
+  to M6 are covered by the models alone.
 * Coverage, mutants and gate-level simulation have not been run to completion:
   the mutation test's run with no mutant failed, because Yosys reads the
   correction engine differently from Verilator.

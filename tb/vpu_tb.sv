@@ -525,6 +525,12 @@ module vpu_tb;
     drop_flags[line] = 1;
     loaded = 4'd0;
 
+    // Open load refused from here on
+    if (load_open && !load_refused) begin
+      load_refused = 1;
+      refuse(2);
+    end
+
     // A staged operation not yet swapped is cancelled
     if (configs.size() > 1 && configs[configs.size() - 1].staged) begin
       void'(configs.pop_back());
@@ -1780,6 +1786,7 @@ module vpu_tb;
 
   // Staged operations and refusals
   task automatic run_staged();
+    longint flag_edge;
     start_run(1);
     join_lines("staged join", 4'b1111);
 
@@ -1858,6 +1865,44 @@ module vpu_tb;
     wait_west_empty();
     traffic_until_settled("cancel copy", 3, 0);
     check_status("copy cancelled", 32'd0);
+
+    // Detector drop in the middle of a load (protocol model case M3)
+    push_write(REG_DROP_ACK, 32'h1);
+    push_write(REG_STATUS_CLEAR, 32'h0000FC00);
+    push_write(REG_DROP_RUN, 32'd1);
+    join_lines("rejoin for load drop", 4'b1111);
+    wait_west_empty();
+    flag_edge = cycle + TONES_106A + 300;
+    push_rx_flag(rx_kinds(RX_LOW, RX_NORMAL, RX_NORMAL, RX_NORMAL), flag_edge);
+
+    // The load header goes out about 260 cycles before the flag, so the drop lands near word 256
+    wait_cycles(int'(flag_edge - cycle) - 264);
+    make_row(0);
+    push_load(0, 0, GROUPS, GROUPS);
+    while (drop_events.size() == 0 && cycle < flag_edge + 16)
+      @(posedge clk_core);
+    if (!load_open || !load_refused || load_left < 128 || load_left > 384)
+      fail($sformatf("stimulus: drop not in the middle of the load (open %0d, %0d words left)", load_open, load_left));
+
+    // The correction can swap between symbols before the east port shows it,
+    // so its service and busy bits are not judged until the traffic below
+    wait_west_empty();
+    check_status("load refused by a drop", 32'h0000_0108);
+    push_write(REG_DROP_ACK, 32'h8);
+    push_request(OP_SRA, 4'b0001);
+    wait_west_empty();
+    check_status("code 4 after refused load", 32'h0000_0108);
+    traffic_until_settled("drop in load", 3, 0);
+    if (configs[0].service !== 4'b0111)
+      fail("drop in load: line 3 still in service");
+
+    // Reload and SRA
+    push_write(REG_STATUS_CLEAR, 32'h0000FC00);
+    load_rows(4'b0001);
+    push_request(OP_SRA, 4'b0001);
+    wait_west_empty();
+    traffic_until_settled("SRA after refused load", 3, 0);
+    check_status("SRA after refused load", 32'd0);
     finish_run();
   endtask
 
