@@ -64,7 +64,7 @@ var
   source_written : array [address_t] of written_t;
   target_written : array [address_t] of written_t;
 
--- HELPERS
+-- FUNCTIONS
 
 function WriteOffset() : offset_t;
 begin
