@@ -48,6 +48,7 @@
     "top": "vpu_tb",
     "files": [
       "model/vpu_model_pkg.sv",
+      "tb/sram_defect_pkg.sv",
       "tb/vpu_tb.sv"
     ],
     "inc": [],

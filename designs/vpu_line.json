@@ -37,6 +37,7 @@
       "rtl/vpu_mbist.sv",
       "rtl/vpu.sv",
       "model/vpu_model_pkg.sv",
+      "tb/sram_defect_pkg.sv",
       "tb/vpu_tb.sv"
     ],
     "inc": [],

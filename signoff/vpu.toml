@@ -30,6 +30,7 @@ driver = "sg13g2_buf_2"
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_defect_pkg.sv", "tb/sram_model.sv"]
 
 [[macro]]
 name = "vpu_line"

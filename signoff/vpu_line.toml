@@ -62,6 +62,7 @@ load_ff = 10
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_defect_pkg.sv", "tb/sram_model.sv"]
 
 # SCAN
 [[inserted]]

@@ -1526,6 +1526,7 @@ module vpu_tb;
     bench_active = 0;
     drive_enable = 0;
     tck_enable = 1;
+    sram_defect_pkg::stuck_enable = 1'b0;
     rng_state = 64'h9E3779B97F4A7C15 ^ {32'd0, seed};
     if (rng_state == 0)
       rng_state = 1;
@@ -2173,6 +2174,24 @@ module vpu_tb;
     wait_west_empty();
     check_status("code 4 after BIST", 32'd0);
     push_write(REG_STATUS_CLEAR, 32'h0000FC00);
+
+    // BIST finds a stuck bit in every SRAM
+    sram_defect_pkg::stuck_enable = 1'b1;
+    wait_west_empty();
+    start_mbist(mbist);
+    bist_running = 1;
+    wait_mbist("BIST with a stuck bit", mbist);
+    if (mbist !== 16'h1FFF)
+      fail($sformatf("MBIST register %h with a stuck bit, expected done with fail map FFF", mbist));
+
+    // BIST passes again once the bit is good
+    sram_defect_pkg::stuck_enable = 1'b0;
+    start_mbist(mbist);
+    bist_running = 1;
+    wait_mbist("BIST after the stuck bit", mbist);
+    if (mbist !== 16'h1000)
+      fail($sformatf("MBIST register %h after the stuck bit, expected done with fail map 0", mbist));
+    check_status("after BIST with a stuck bit", 32'd0);
 
     // BIST during an open load is refused, and the load completes (protocol model case M1)
     make_row(0);
