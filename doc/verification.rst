@@ -208,15 +208,15 @@ What is not checked
   on it), which the RTL also reaches without discarding the rest of the load,
   so the case does not see whether the rest of the load is written. M2 and M4
   to M6 are covered by the models alone.
-* Coverage, mutants and gate-level simulation have not been run to completion:
-  the mutation test's run with no mutant failed, because Yosys reads the
-  correction engine differently from Verilator.
+* Coverage and gate-level simulation have not been run.
 * From a random start state (Verilator with ``--x-initial unique`` and
   ``+verilator+rand+reset+2``), three of six seeds tripped an assertion in the
   partition (``vpu_line_fix`` row alignment, ``vpu_line_fetch`` read collision)
   in the cycle in which the first reset ends. The cause is not yet found. The
   RTL bench of sign-off starts from zeros and passes.
-* The mutation test's survivors include a collar whose BIST port is never opened
-  and an MBIST controller that does not wait for the collars: with a fault-free
-  memory the bench cannot tell a March test that ran from one that made no
-  access.
+* The mbist run plants one stuck cell (bit 5 of address 100, in every SRAM, by
+  the project's SRAM model) and expects every SRAM to fail, so a March test that
+  makes no access is caught. It cannot tell fail bits routed to the wrong
+  position, and it plants no stuck-at-1 or address fault.
+* The mutation test catches 24 of 30 mutants over all modules (80%, bar 85%) and
+  passes in control logic; the survivors stand in the pending list.

@@ -28,7 +28,7 @@ from a routed layout yet.
 | tone in to precoded tone out | at most 11 cycles | 9 | bench, workload |
 | drop detection to corrected banks in use | at most 4,896 cycles | 2,529 | bench, workload |
 | bench runs on the RTL | all pass | 11 of 11 | bench |
-| mutants caught, all modules and control logic | 85% and 70% | 70% and 65% (open) | mutants |
+| mutants caught, all modules and control logic | 85% and 70% | 80% (open) and 70% (met) | mutants |
 | partition setup, placed, slow corner, ideal clocks | WNS at least -0.43 ns | +0.088 ns | L9 |
 | top setup, placed, slow corner, ideal clocks | WNS at least -0.43 ns | -0.093 ns | T6 |
 | hold, placed, fast corner | at least 0 | +0.008 / +0.011 ns | L9 / T6 |
