@@ -26,12 +26,14 @@ read_corner_parasitics $::env(RESULTS_DIR)/6_0_eco.spef
 set block [ord::get_db_block]
 
 # Clock buffers and signal drivers sized by their routed load (routed_drivers.tcl):
-# clock buffers with an output slew over 0.25 ns, and drivers of nets over 80% of
+# clock buffers with a load pin over 0.22 ns at the slow corner, about 135 ps at
+# the typical corner, where the clock-pin limit is 150 ps (T22's 0.28 ns slow
+# read 169 ps typical), and drivers of nets over 80% of
 # the kit's slew limit of 2.507 ns or over their capacitance limit. This comes
 # before the constraints are read, so that the port budgets count from the clock
 # arrivals of the sized tree.
 source [file join [file dirname [info script]] routed_drivers.tcl]
-size_clock_drivers 0.25 sg13g2_buf_8
+size_clock_drivers 0.22 {sg13g2_buf_8 sg13g2_buf_16}
 size_signal_drivers 2.507 0.8 sg13g2_buf_8
 
 set ::clock_tree_built 1
@@ -273,26 +275,41 @@ proc route_again {block} {
 }
 route_again $block
 
-# HOLD AND SLEW AFTER ROUTING
-# Hold repair meets its margin on estimates for the nets that the repair and the
-# clock split made, and the routes can take it back: L24 and L25 ended their
-# repair at +0.060 ns and came out of routing 0.03 to 0.04 ns short at the
-# partition's input registers, and T21 0.27 ns short on four scan inputs. The
-# routed design is extracted; while hold is short or a net is over 80% of the
-# slew limit, the drivers are sized on that extraction, hold is repaired on it,
-# and the design is routed again, at most twice.
-for {set round 1} {$round <= 2} {incr round} {
+# TIMING AND SLEW AFTER ROUTING
+# Repair meets its margins on estimates for the nets that the repair and the
+# clock split made, and the routes can take them back: L24 and L25 ended their
+# repair at +0.060 ns and came out of routing 0.03 to 0.04 ns short of hold at
+# the partition's input registers, and T21 0.27 ns short on four scan inputs.
+# The routed design is extracted; while setup or hold is short or a net is over
+# 80% of the slew limit, the drivers are sized on that extraction, setup and
+# hold are repaired on it, and the design is routed again, at most three times.
+# Every route is extracted and checked: in run T22 the last of two such rounds
+# went unchecked and left a setup miss (-0.063 ns) and two pins over the slew
+# limit.
+for {set round 1} {1} {incr round} {
     extract_kit_parasitics $::env(RESULTS_DIR)/6_0_eco_routed.spef
     read_corner_parasitics $::env(RESULTS_DIR)/6_0_eco_routed.spef
+    set setup [sta::worst_slack_cmd max]
     set hold [sta::worst_slack_cmd min]
-    utl::info FLW 988 [format "routed worst hold slack %.3f ns" [sta::time_sta_ui $hold]]
+    utl::info FLW 988 [format "route %d: worst setup slack %.3f ns, hold %.3f ns" \
+        $round [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+    if {$round > 3} {
+        if {$setup < 0.0 || $hold < 0.0} {
+            utl::warn FLW 987 "timing still short after three rounds of repair on the routed design"
+        }
+        break
+    }
     set sized [size_signal_drivers 2.507 0.8 sg13g2_buf_8]
-    if {$hold >= 0.0 && $sized == 0} {
+    if {$setup >= 0.0 && $hold >= 0.0 && $sized == 0} {
         break
     }
     estimate_parasitics -placement
     read_corner_parasitics $::env(RESULTS_DIR)/6_0_eco_routed.spef
+    if {$setup < 0.0} {
+        repair_timing_helper -setup
+    }
     repair_hold $block
+    repair_design_helper
     detailed_placement
     check_placement -verbose
     route_again $block

@@ -119,7 +119,8 @@ $(LINE_RESULTS)/eco.stamp: $(LINE_RESULTS)/5_route.odb $(ECO_SCRIPT) $(PROJECT_R
 	$(LINE_ORFS) NUM_CORES=$(ROUTE_CORES) do-6_report do-gds
 	touch $@
 
-line-check-final: line-eco
+# The final checks run the placed database's as well, which judges utilization.
+line-check-final: line-eco line-check
 	$(LINE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_floorplan.tcl CHECK_ODB=6_final.odb RUN_LOG_NAME_STEM=check_floorplan_final
 
 # Timing views, one corner a session, renewed only when their database is newer.
@@ -185,7 +186,7 @@ vpu-image: vpu-place
 	$(IMAGE) -rd lefs=$(IMAGE_LEFS),$(LINE_RESULTS)/vpu_line.lef -rd def=$(TOP_RESULTS)/3_6_place_repair_timing.odb.def \
 	    -rd png=$(FLOW_BUILD)/vpu_placed.png
 
-vpu-check-final: vpu-eco
+vpu-check-final: vpu-eco vpu-check
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_floorplan.tcl CHECK_ODB=6_final.odb RUN_LOG_NAME_STEM=check_floorplan_final
 
 vpu-eco: vpu-route $(TOP_RESULTS)/eco.stamp

@@ -6,14 +6,22 @@
 # reaches far drives it slowly: in run L22 clkbuf_leaf_4_clk_line carried 0.21 pF
 # to four collar gates with a 0.66 ns output slew, which put bank B's registers,
 # read_returning among them, 0.56 ns after the partition's mean clock arrival,
-# over the port skew limit of 0.5 ns. Each clock buffer whose output slew at the
-# slow corner is over the threshold takes the kit's strongest buffer with the same
-# function. Legalization and routing follow in the ECO.
-proc size_clock_drivers {threshold strong} {
+# over the port skew limit of 0.5 ns. Each clock buffer with a load pin whose
+# slew at the slow corner is over the threshold takes the next of the given
+# cells, strongest last. The slew is read at the loads, where the limit
+# stands: in run T22 a sg13g2_buf_8 (clkbuf_5_27_0_clk_core_regs) with 0.28 ns
+# at its output gave u_seq.ctl_refetch[3]/CLK 169 ps at the typical corner,
+# against 150, and the sizing then stopped at sg13g2_buf_8. Legalization and
+# routing follow in the ECO.
+proc size_clock_drivers {threshold cells} {
     set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $strong]
-    if {$master eq "NULL"} {
-        error "no cell $strong"
+    set masters {}
+    foreach cell $cells {
+        set master [[ord::get_db] findMaster $cell]
+        if {$master eq "NULL"} {
+            error "no cell $cell"
+        }
+        lappend masters $master
     }
     set sized 0
     foreach net [$block getNets] {
@@ -26,16 +34,29 @@ proc size_clock_drivers {threshold strong} {
         }
         set inst [$driver getInst]
         set cell [[$inst getMaster] getName]
-        if {![string match sg13g2_buf_* $cell] || $cell eq $strong} {
+        if {![string match sg13g2_buf_* $cell]} {
             continue
         }
-        set pin [get_pins "[$inst getName]/[[$driver getMTerm] getName]"]
-        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        set slew 0.0
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $driver || ![$iterm isInputSignal]} {
+                continue
+            }
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
         if {$slew <= $threshold} {
             continue
         }
-        utl::info FLW 970 [format "%s: %s to %s, output slew %.3f ns" [$inst getName] $cell $strong $slew]
-        $inst swapMaster $master
+        set at [lsearch -exact $cells $cell]
+        if {$at == [llength $cells] - 1} {
+            utl::warn FLW 972 [format "%s: %s is the strongest clock buffer allowed, load slew %.3f ns" [$inst getName] $cell $slew]
+            continue
+        }
+        set next [expr {$at < 0 ? 0 : $at + 1}]
+        # A weaker buffer than the first of the list goes to the first.
+        utl::info FLW 970 [format "%s: %s to %s, load slew %.3f ns" [$inst getName] $cell [lindex $cells $next] $slew]
+        $inst swapMaster [lindex $masters $next]
         incr sized
     }
     utl::info FLW 971 "$sized clock buffers sized up for their routed load"
@@ -89,18 +110,52 @@ proc dont_use_cell {name} {
 
 proc size_signal_drivers {slew_limit slew_share buffer} {
     set block [ord::get_db_block]
-    set_max_transition [expr {$slew_limit * $slew_share}] [current_design]
+    # Pins over their own limits: the SRAM inputs' are below the kit's default.
+    # A design-wide limit would stand over them for the rest of the session
+    # (run L26 kept an SRAM data pin at 0.632 ns against its 0.595), so the
+    # share of the default is judged pin by pin below, and no limit is set.
     with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
-    set_max_transition $slew_limit [current_design]
-    set drivers {}
+    set pins {}
+    set ports {}
     foreach line [split $report "\n"] {
         if {![string match "*(VIOLATED)*" $line]} {
             continue
         }
         set pin [get_pins -quiet [lindex $line 0]]
-        if {$pin eq ""} {
+        set port [get_ports -quiet [lindex $line 0]]
+        if {$pin ne ""} {
+            lappend pins $pin
+        } elseif {$port ne ""} {
+            lappend ports $port
+        } else {
             error "unparsed line in the check report: $line"
         }
+    }
+    set over_limit [expr {[llength $pins] + [llength $ports]}]
+    set threshold [expr {$slew_limit * $slew_share}]
+    set near 0
+    foreach pin [get_pins -hierarchical -filter "direction == input"] {
+        if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $threshold} {
+            lappend pins $pin
+            incr near
+        }
+    }
+    foreach port [get_ports -filter "direction == output"] {
+        if {max([get_property $port slew_max_rise], [get_property $port slew_max_fall]) > $threshold} {
+            lappend ports $port
+            incr near
+        }
+    }
+    utl::info FLW 965 [format "%d pins over their limits, %d over %.3f ns" $over_limit $near $threshold]
+    set drivers {}
+    foreach port $ports {
+        set net [[$block findBTerm [get_full_name $port]] getNet]
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver ne "NULL"} {
+            dict set drivers [[$driver getInst] getName] 1
+        }
+    }
+    foreach pin $pins {
         set net [get_nets -quiet -of_objects $pin]
         if {$net eq ""} {
             continue

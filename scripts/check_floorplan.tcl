@@ -287,7 +287,14 @@ if {$level eq "vpu_line"} {
     }
     set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
     set utilization [expr {100.0 * $cell_area / ($core_area - $blocked)}]
-    if {abs($utilization - 53.0) > 2.0} {
+    # The specification sets utilization after placement with scan flops; on a
+    # later database the tree, hold cells and repairs add to it, so there the
+    # figure is reported and the target is judged by the check of the placed
+    # database, which the final check's make target runs as well.
+    if {[string match {[4-6]_*} $::env(CHECK_ODB)]} {
+        puts [format "NOTE: utilization %.1f%% on %s, after the tree and repairs; the target of 53 +- 2 stands after placement and is judged on the placed database" \
+            $utilization $::env(CHECK_ODB)]
+    } elseif {abs($utilization - 53.0) > 2.0} {
         miss [format "utilization %.1f%%, planned 53 +- 2" $utilization]
     } else {
         pass [format "utilization %.1f%% (cells %.0f um2, core %.0f um2, SRAMs and keep-outs %.0f um2)" \
