@@ -42,9 +42,18 @@ set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports east_*]
 
 # PORT BUDGETS
+# They count from the register nearest the mean clock arrival over the unit's own
+# registers; the partitions are hardened blocks here and their registers are not
+# seen. The project's flat timing check reads the partitions' netlists as well,
+# and gives its own reference over the top's registers alone (port_reference).
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival clk_core]
-set tap_outside [at_mean_arrival tck]
+if {[info commands ::port_reference] ne ""} {
+    set core_outside [::port_reference clk_core]
+    set tap_outside [::port_reference tck]
+} else {
+    set core_outside [at_mean_arrival clk_core]
+    set tap_outside [at_mean_arrival tck]
+}
 set half_period [expr {$period / 2.0}]
 
 # Budgets by mode

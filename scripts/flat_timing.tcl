@@ -54,6 +54,46 @@ pass "$label: [llength $leaf_cells] cells linked, [llength $partitions] partitio
 # The top's constraints read the mode from SIGNOFF_MODE. Port budgets count from
 # the mean clock arrival, which needs the propagated tree; a placed design has no
 # tree and is timed with ideal clocks.
+#
+# Sign-off at the top reads the partitions as hardened blocks, so its port
+# budgets count from the register nearest the mean arrival over the top's own
+# registers, and the unit's views and integration notes give the same
+# reference. Read flat, the partitions' registers would join that mean and move
+# it (0.82 ns earlier at the slow corner on runs L19 and T16). The constraints
+# take the reference from port_reference where it exists: the register of the
+# top, outside the partitions, nearest the mean of the top's registers at this
+# session's one corner, each register at the middle of its early and late
+# arrival of the rising edge. Clock gates are no registers of the tree.
+proc ::port_reference {clock} {
+    global partitions propagated label
+    if {!$propagated} {
+        return [list -clock $clock]
+    }
+    set_propagated_clock [all_clocks]
+    set times {}
+    foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+        set name [get_full_name $pin]
+        if {[lsearch -glob $partitions [lindex [split $name /] 0]] >= 0} {
+            continue
+        }
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match *gcp* $cell]} {
+            continue
+        }
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        lappend times [list [expr {($early + $late) / 2.0}] $name $pin]
+    }
+    if {![llength $times]} {
+        fail "$label: no register of the top on $clock for the port reference"
+        exit 1
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap time $times {lindex $time 0}]] / [llength $times]}]
+    set nearest [lindex [lsort -real -index 0 [lmap time $times {list [expr {abs([lindex $time 0] - $mean)}] {*}[lrange $time 1 2]}]] 0]
+    puts [format "%s: %s port reference %s, mean arrival %.3f ns over %d registers of the top" \
+        $label $clock [lindex $nearest 1] $mean [llength $times]]
+    return [list -clock $clock -reference_pin [lindex $nearest 2]]
+}
 set propagated [expr {$::env(CLOCKS) eq "propagated"}]
 if {$propagated} {
     set clock_tree_built 1
