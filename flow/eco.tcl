@@ -45,6 +45,13 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Late port registers get a stronger clock driver (routed_drivers.tcl), up to
+# sg13g2_buf_8 at a leaf: 0.45 ns from the mean at the slow corner, against
+# sign-off's 0.5 ns.
+if {[info exists ::env(ECO_PORT_SKEW_PORTS)]} {
+    size_port_clock_drivers clk_core slow 0.45 $::env(ECO_PORT_SKEW_PORTS) {sg13g2_buf_4 sg13g2_buf_8}
+}
+
 # REPAIR
 # The repair works on placement: incremental global routing beside it stopped on
 # a pin that setup repair had moved (GRT-0703), so the design is routed again in

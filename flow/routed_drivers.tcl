@@ -199,3 +199,110 @@ proc size_signal_drivers {slew_limit slew_share buffer} {
     utl::info FLW 969 "$sized signal drivers sized up for their routed load"
     return $sized
 }
+
+# Port registers' clock arrivals. Sign-off holds every register on a port path
+# within 0.5 ns of the mean clock arrival at each corner; in run T22 eight of
+# 530 came 0.529 ns late at the slow corner (u_west.skid_head[6] at 5.381 ns
+# against a mean of 4.851 ns). The arrivals are read as sign-off's constraint
+# helper gives them (the middle of early and late, at the named corner, over the
+# registers outside the hardened blocks). Each late port register's clock
+# driver takes the next of the given cells, strongest last, and the arrivals are
+# read again, at most three times. A port register that is early is reported
+# only: a buffer can't be slowed by sizing it up.
+proc port_registers {block ports} {
+    set inputs {}
+    set outputs {}
+    foreach pattern $ports {
+        foreach port [get_ports -quiet $pattern] {
+            if {[get_property $port direction] eq "input"} {
+                lappend inputs $port
+            } else {
+                lappend outputs $port
+            }
+        }
+    }
+    set found {}
+    set cells {}
+    if {[llength $inputs]} {
+        set cells [get_fanout -from $inputs -endpoints_only -only_cells -flat]
+    }
+    if {[llength $outputs]} {
+        set cells [concat $cells [get_fanin -to $outputs -startpoints_only -only_cells -flat]]
+    }
+    foreach cell $cells {
+        set name [get_full_name $cell]
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+            dict set found $name $inst
+        }
+    }
+    return $found
+}
+
+proc size_port_clock_drivers {clock corner limit ports cells} {
+    set block [ord::get_db_block]
+    set registers [port_registers $block $ports]
+    if {![dict size $registers]} {
+        error "no port register found on $ports"
+    }
+    for {set round 0} {$round < 3} {incr round} {
+        set all [::clock_arrival::latencies [::clock_arrival::macros]]
+        if {![dict exists $all $clock]} {
+            error "no register arrival on $clock"
+        }
+        set times {}
+        set port_times {}
+        dict for {pin corners} [dict get $all $clock] {
+            if {![dict exists $corners $corner]} {
+                continue
+            }
+            set time [dict get $corners $corner]
+            lappend times $time
+            set name [get_full_name [get_cells -of_objects $pin]]
+            if {[dict exists $registers $name]} {
+                dict set port_times $name $time
+            }
+        }
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set late {}
+        set early 0
+        set worst 0.0
+        dict for {name time} $port_times {
+            set offset [sta::time_sta_ui [expr {$time - $mean}]]
+            set worst [expr {abs($offset) > abs($worst) ? $offset : $worst}]
+            if {$offset > $limit} {
+                dict set late $name $offset
+            } elseif {$offset < -$limit} {
+                incr early
+            }
+        }
+        utl::info FLW 963 [format "%s at %s: %d port registers, mean arrival %.3f ns over %d registers, worst offset %+.3f ns, %d later and %d earlier than %.3f ns" \
+            $clock $corner [dict size $port_times] [sta::time_sta_ui $mean] [llength $times] $worst [dict size $late] $early $limit]
+        if {![dict size $late]} {
+            break
+        }
+        set drivers {}
+        dict for {name offset} $late {
+            set driver [[[[dict get $registers $name] findITerm CLK] getNet] getFirstOutput]
+            if {$driver ne "NULL"} {
+                dict set drivers [[$driver getInst] getName] [$driver getInst]
+            }
+        }
+        set sized 0
+        dict for {name inst} $drivers {
+            set cell [[$inst getMaster] getName]
+            set at [lsearch -exact $cells $cell]
+            if {![string match sg13g2_buf_* $cell] || $at == [llength $cells] - 1} {
+                utl::warn FLW 962 "$name: clock driver $cell of a late port register left as it is"
+                continue
+            }
+            set next [lindex $cells [expr {$at < 0 ? 0 : $at + 1}]]
+            utl::info FLW 964 "$name: $cell to $next for late port registers"
+            $inst swapMaster [[ord::get_db] findMaster $next]
+            incr sized
+        }
+        if {!$sized} {
+            break
+        }
+    }
+}

@@ -55,6 +55,8 @@ export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 
 # ECO
 export ECO_UNBUFFERED_INPUTS = east_ready
+# The ports whose registers sign-off holds to the mean clock arrival (port skew).
+export ECO_PORT_SKEW_PORTS = west_* east_* rx_* scan_in* scan_out*
 
 # ROUTING
 export MAX_ROUTING_LAYER = TopMetal1
