@@ -290,6 +290,9 @@ route_again $block
 # The routed design is extracted; while setup or hold is short or a net is over
 # 80% of the slew limit, the drivers are sized on that extraction, setup and
 # hold are repaired on it, and the design is routed again, at most three times.
+# repair_design is not run there: with the design globally routed it builds its
+# trees from the routes, which the repair has left behind (RSZ-0074 in the
+# partition's first trial of these rounds).
 # Every route is extracted and checked: in run T22 the last of two such rounds
 # went unchecked and left a setup miss (-0.063 ns) and two pins over the slew
 # limit.
@@ -300,6 +303,8 @@ for {set round 1} {1} {incr round} {
     set hold [sta::worst_slack_cmd min]
     utl::info FLW 988 [format "route %d: worst setup slack %.3f ns, hold %.3f ns" \
         $round [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+    report_checks -path_delay max -fields {slew cap fanout} -digits 3
+    report_checks -path_delay min -digits 3
     if {$round > 3} {
         if {$setup < 0.0 || $hold < 0.0} {
             utl::warn FLW 987 "timing still short after three rounds of repair on the routed design"
@@ -316,7 +321,6 @@ for {set round 1} {1} {incr round} {
         repair_timing_helper -setup
     }
     repair_hold $block
-    repair_design_helper
     detailed_placement
     check_placement -verbose
     route_again $block
