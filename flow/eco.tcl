@@ -45,11 +45,12 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Late port registers get a stronger clock driver (routed_drivers.tcl), up to
-# sg13g2_buf_8 at a leaf: 0.45 ns from the mean at the slow corner, against
-# sign-off's 0.5 ns.
+# Late port registers lose a delay stage of the tree above them, or get a
+# stronger clock driver up to sg13g2_buf_8 (routed_drivers.tcl), when they are
+# over 0.40 ns from the mean arrival at the slow corner, against sign-off's
+# 0.5 ns, which leaves room for the routes that follow.
 if {[info exists ::env(ECO_PORT_SKEW_PORTS)]} {
-    size_port_clock_drivers clk_core slow 0.45 $::env(ECO_PORT_SKEW_PORTS) {sg13g2_buf_4 sg13g2_buf_8}
+    size_port_clock_drivers clk_core slow 0.40 $::env(ECO_PORT_SKEW_PORTS) {sg13g2_buf_4 sg13g2_buf_8}
 }
 
 # REPAIR

@@ -161,7 +161,8 @@ proc size_signal_drivers {slew_limit slew_share buffer} {
             continue
         }
         foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+            dict set drivers [$inst getName] 1
         }
     }
     set sized 0
@@ -205,10 +206,16 @@ proc size_signal_drivers {slew_limit slew_share buffer} {
 # 530 came 0.529 ns late at the slow corner (u_west.skid_head[6] at 5.381 ns
 # against a mean of 4.851 ns). The arrivals are read as sign-off's constraint
 # helper gives them (the middle of early and late, at the named corner, over the
-# registers outside the hardened blocks). Each late port register's clock
-# driver takes the next of the given cells, strongest last, and the arrivals are
-# read again, at most three times. A port register that is early is reported
-# only: a buffer can't be slowed by sizing it up.
+# registers outside the hardened blocks). The tree builder balances a gated
+# branch coarsely: on the unit's globally routed trial of this run, the west
+# skid's tail registers were 0.56 ns late, behind a run of six sg13g2_buf_8
+# delay stages that the builder put between the trunk and their region gate,
+# and its head registers 0.39 ns early, behind another. A late port register
+# loses one delay stage of the tree above it, a stage (delaybuf_*) that drives
+# one load, the nearest to the register whose removal leaves every port
+# register below it within the limit; without one, its clock driver takes the
+# next of the given cells. The arrivals are read again after each round, at most
+# three times. A port register that is early is reported only.
 proc port_registers {block ports} {
     set inputs {}
     set outputs {}
@@ -230,13 +237,48 @@ proc port_registers {block ports} {
         set cells [concat $cells [get_fanin -to $outputs -startpoints_only -only_cells -flat]]
     }
     foreach cell $cells {
-        set name [get_full_name $cell]
-        set inst [$block findInst $name]
+        set inst [sta::sta_to_db_inst $cell]
         if {$inst ne "NULL" && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
-            dict set found $name $inst
+            dict set found [get_full_name $cell] $inst
         }
     }
     return $found
+}
+
+proc clock_loads {net} {
+    lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
+}
+
+# The registers and macros below a clock net, through buffers and clock gates:
+# {db name 1}.
+proc clock_sinks {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [clock_loads $net] {
+            set inst [$iterm getInst]
+            set output ""
+            foreach other [$inst getITerms] {
+                if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "CLOCK"} {
+                    set output [$other getNet]
+                }
+            }
+            # Buffers and clock gates pass the clock on; registers and macros end it.
+            if {$output ne ""} {
+                lappend pending $output
+            } else {
+                dict set found [$inst getName] 1
+            }
+        }
+    }
+    return $found
+}
+
+proc stage_delay {inst} {
+    set name [$inst getName]
+    expr {[get_property [get_pins "$name/X"] arrival_max_rise] - [get_property [get_pins "$name/A"] arrival_max_rise]}
 }
 
 proc size_port_clock_drivers {clock corner limit ports cells} {
@@ -251,7 +293,7 @@ proc size_port_clock_drivers {clock corner limit ports cells} {
             error "no register arrival on $clock"
         }
         set times {}
-        set port_times {}
+        set offsets {}
         dict for {pin corners} [dict get $all $clock] {
             if {![dict exists $corners $corner]} {
                 continue
@@ -260,15 +302,16 @@ proc size_port_clock_drivers {clock corner limit ports cells} {
             lappend times $time
             set name [get_full_name [get_cells -of_objects $pin]]
             if {[dict exists $registers $name]} {
-                dict set port_times $name $time
+                dict set offsets [[dict get $registers $name] getName] $time
             }
         }
         set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
         set late {}
         set early 0
         set worst 0.0
-        dict for {name time} $port_times {
+        dict for {name time} $offsets {
             set offset [sta::time_sta_ui [expr {$time - $mean}]]
+            dict set offsets $name $offset
             set worst [expr {abs($offset) > abs($worst) ? $offset : $worst}]
             if {$offset > $limit} {
                 dict set late $name $offset
@@ -277,31 +320,91 @@ proc size_port_clock_drivers {clock corner limit ports cells} {
             }
         }
         utl::info FLW 963 [format "%s at %s: %d port registers, mean arrival %.3f ns over %d registers, worst offset %+.3f ns, %d later and %d earlier than %.3f ns" \
-            $clock $corner [dict size $port_times] [sta::time_sta_ui $mean] [llength $times] $worst [dict size $late] $early $limit]
+            $clock $corner [dict size $offsets] [sta::time_sta_ui $mean] [llength $times] $worst [dict size $late] $early $limit]
         if {![dict size $late]} {
             break
         }
-        set drivers {}
-        dict for {name offset} $late {
-            set driver [[[[dict get $registers $name] findITerm CLK] getNet] getFirstOutput]
-            if {$driver ne "NULL"} {
-                dict set drivers [[$driver getInst] getName] [$driver getInst]
+        set changed 0
+        set removed {}
+        foreach name [lsort [dict keys $late]] {
+            if {![dict exists $late $name]} {
+                continue
             }
-        }
-        set sized 0
-        dict for {name inst} $drivers {
-            set cell [[$inst getMaster] getName]
+            set inst [$block findInst $name]
+            # Up the clock path, nearest first.
+            set net [[$inst findITerm CLK] getNet]
+            set done 0
+            while {$net ne "NULL" && !$done} {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} {
+                    break
+                }
+                set stage [$driver getInst]
+                set input [$stage findITerm A]
+                if {$input eq "NULL"} {
+                    # a clock gate: go on above it
+                    set input [$stage findITerm CLK]
+                }
+                if {$input eq "NULL"} {
+                    break
+                }
+                if {[string match delaybuf_* [$stage getName]] && [llength [clock_loads $net]] == 1} {
+                    set delay [stage_delay $stage]
+                    set below [clock_sinks $net]
+                    set fits 1
+                    dict for {sink one} $below {
+                        if {[dict exists $offsets $sink] && [dict get $offsets $sink] - $delay < -$limit} {
+                            set fits 0
+                        }
+                    }
+                    if {$fits} {
+                        utl::info FLW 959 [format "%s: delay stage %s (%.3f ns) taken out above %d registers, for %s at %+.3f ns" \
+                            [$stage getName] [[$stage getMaster] getName] $delay [dict size $below] $name [dict get $late $name]]
+                        dict for {sink one} $below {
+                            if {[dict exists $late $sink]} {
+                                dict unset late $sink
+                            }
+                            if {[dict exists $offsets $sink]} {
+                                dict set offsets $sink [expr {[dict get $offsets $sink] - $delay}]
+                            }
+                        }
+                        foreach iterm [clock_loads $net] {
+                            $iterm connect [$input getNet]
+                        }
+                        odb::dbInst_destroy $stage
+                        odb::dbNet_destroy $net
+                        incr changed
+                        set done 1
+                        break
+                    }
+                }
+                set net [$input getNet]
+            }
+            if {$done || ![dict exists $late $name]} {
+                continue
+            }
+            set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            set leaf [$driver getInst]
+            set cell [[$leaf getMaster] getName]
             set at [lsearch -exact $cells $cell]
             if {![string match sg13g2_buf_* $cell] || $at == [llength $cells] - 1} {
-                utl::warn FLW 962 "$name: clock driver $cell of a late port register left as it is"
+                utl::warn FLW 962 "[$leaf getName]: clock driver $cell of late port register $name left as it is"
                 continue
             }
             set next [lindex $cells [expr {$at < 0 ? 0 : $at + 1}]]
-            utl::info FLW 964 "$name: $cell to $next for late port registers"
-            $inst swapMaster [[ord::get_db] findMaster $next]
-            incr sized
+            utl::info FLW 964 "[$leaf getName]: $cell to $next for late port register $name"
+            $leaf swapMaster [[ord::get_db] findMaster $next]
+            dict for {sink one} [clock_sinks [[$leaf findITerm X] getNet]] {
+                if {[dict exists $late $sink]} {
+                    dict unset late $sink
+                }
+            }
+            incr changed
         }
-        if {!$sized} {
+        if {!$changed} {
             break
         }
     }
