@@ -221,6 +221,40 @@ proc repair_hold {block} {
     }
 }
 
+# Setup in the sign-off modes
+# The flow's constraints leave the test controls free, so that shift paths get
+# hold repair; setup is then timed from test_mode and scan_en too. At the top
+# the worst such path runs from test_mode into a partition's clock gates, 1.5 ns
+# short (the unit's trial of this run), which no sign-off mode times: func and
+# mbist hold test_mode and scan_en at 0, and shift holds them at 1 at a 40 ns
+# period. Where ECO_FUNCTIONAL_CASE names those ports with their values, setup
+# is judged and repaired with them held, and hold with them free.
+proc functional_case {on} {
+    if {![info exists ::env(ECO_FUNCTIONAL_CASE)]} {
+        return
+    }
+    foreach {port value} $::env(ECO_FUNCTIONAL_CASE) {
+        if {$on} {
+            set_case_analysis $value [get_ports $port]
+        } else {
+            unset_case_analysis [get_ports $port]
+        }
+    }
+}
+
+proc repair_setup {} {
+    functional_case 1
+    repair_timing_helper -setup
+    functional_case 0
+}
+
+proc functional_setup_slack {} {
+    functional_case 1
+    set slack [sta::worst_slack_cmd max]
+    functional_case 0
+    return $slack
+}
+
 # Input fan-out kept from hold cells
 # Hold repair put a 1 ns delay cell on the shared fan-out of east_ready, whose
 # setup budget inside the unit is 3 ns, and sign-off then found the east registers
@@ -228,8 +262,8 @@ proc repair_hold {block} {
 # such inputs are named, setup is repaired first, and the nets from the inputs to
 # their registers then take no hold cell. Setup repair swaps pins and so stops on
 # a net that is kept (ODB-0372).
-if {[info exists ::env(ECO_UNBUFFERED_INPUTS)]} {
-    repair_timing_helper -setup
+if {[info exists ::env(ECO_UNBUFFERED_INPUTS)] || [info exists ::env(ECO_FUNCTIONAL_CASE)]} {
+    repair_setup
     repair_hold $block
 } else {
     repair_timing_helper
@@ -300,11 +334,13 @@ route_again $block
 for {set round 1} {1} {incr round} {
     extract_kit_parasitics $::env(RESULTS_DIR)/6_0_eco_routed.spef
     read_corner_parasitics $::env(RESULTS_DIR)/6_0_eco_routed.spef
-    set setup [sta::worst_slack_cmd max]
+    set setup [functional_setup_slack]
     set hold [sta::worst_slack_cmd min]
-    utl::info FLW 988 [format "route %d: worst setup slack %.3f ns, hold %.3f ns" \
-        $round [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+    utl::info FLW 988 [format "route %d: worst setup slack %.3f ns%s, hold %.3f ns" \
+        $round [sta::time_sta_ui $setup] [expr {[info exists ::env(ECO_FUNCTIONAL_CASE)] ? " with $::env(ECO_FUNCTIONAL_CASE)" : ""}] [sta::time_sta_ui $hold]]
+    functional_case 1
     report_checks -path_delay max -fields {slew cap fanout} -digits 3
+    functional_case 0
     report_checks -path_delay min -digits 3
     if {$round > 3} {
         if {$setup < 0.0 || $hold < 0.0} {
@@ -319,7 +355,7 @@ for {set round 1} {1} {incr round} {
     estimate_parasitics -placement
     read_corner_parasitics $::env(RESULTS_DIR)/6_0_eco_routed.spef
     if {$setup < 0.0} {
-        repair_timing_helper -setup
+        repair_setup
     }
     repair_hold $block
     detailed_placement
@@ -344,4 +380,5 @@ read_corner_parasitics $::env(RESULTS_DIR)/6_0_eco_after.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+utl::info FLW 986 [format "worst setup slack %.3f ns in the sign-off modes' case" [sta::time_sta_ui [functional_setup_slack]]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -55,6 +55,9 @@ export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 
 # ECO
 export ECO_UNBUFFERED_INPUTS = east_ready
+# Setup is judged and repaired with the test controls held as the sign-off
+# modes hold them (flow/eco.tcl, functional_case).
+export ECO_FUNCTIONAL_CASE = test_mode 0 scan_en 0
 # The ports whose registers sign-off holds to the mean clock arrival (port skew).
 export ECO_PORT_SKEW_PORTS = west_* east_* rx_* scan_in* scan_out*
 
