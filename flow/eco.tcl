@@ -331,27 +331,44 @@ route_again $block
 # Every route is extracted and checked: in run T22 the last of two such rounds
 # went unchecked and left a setup miss (-0.063 ns) and two pins over the slew
 # limit.
+#
+# Each route is filled and written before it is extracted, since the extraction
+# drops the router's patches: run L27 wrote its database after the extraction
+# of its last route and lost them (8,722 Min_Area markers on Metal2 at
+# sign-off). A round's routes can also be worse than an earlier round's (L27:
+# +0.119 ns after the second route, -0.014 ns after the third), so the result
+# is the first route with setup, hold and every pin's limits met, or else the
+# route whose worst slack is best among those with no pin over its limit, or
+# else the last.
+set routes {}
 for {set round 1} {1} {incr round} {
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    orfs_write_db $::env(RESULTS_DIR)/6_0_eco_route$round.odb
+    orfs_write_sdc $::env(RESULTS_DIR)/6_0_eco_route$round.sdc
     extract_kit_parasitics $::env(RESULTS_DIR)/6_0_eco_routed.spef
     read_corner_parasitics $::env(RESULTS_DIR)/6_0_eco_routed.spef
     set setup [functional_setup_slack]
     set hold [sta::worst_slack_cmd min]
-    utl::info FLW 988 [format "route %d: worst setup slack %.3f ns%s, hold %.3f ns" \
-        $round [sta::time_sta_ui $setup] [expr {[info exists ::env(ECO_FUNCTIONAL_CASE)] ? " with $::env(ECO_FUNCTIONAL_CASE)" : ""}] [sta::time_sta_ui $hold]]
     functional_case 1
     report_checks -path_delay max -fields {slew cap fanout} -digits 3
     functional_case 0
     report_checks -path_delay min -digits 3
-    if {$round > 3} {
-        if {$setup < 0.0 || $hold < 0.0} {
-            utl::warn FLW 987 "timing still short after three rounds of repair on the routed design"
-        }
-        break
-    }
     set sized [size_signal_drivers 2.507 0.8 sg13g2_buf_8]
-    if {$setup >= 0.0 && $hold >= 0.0 && $sized == 0} {
+    set over $::routed_pins_over_limit
+    utl::info FLW 988 [format "route %d: worst setup slack %.3f ns%s, hold %.3f ns, %d pins over their limits" \
+        $round [sta::time_sta_ui $setup] [expr {[info exists ::env(ECO_FUNCTIONAL_CASE)] ? " with $::env(ECO_FUNCTIONAL_CASE)" : ""}] \
+        [sta::time_sta_ui $hold] $over]
+    lappend routes [list $round [sta::time_sta_ui [expr {min($setup, $hold)}]] $over]
+    if {$setup >= 0.0 && $hold >= 0.0 && $over == 0} {
         break
     }
+    if {$round > 3} {
+        utl::warn FLW 987 "timing or pin limits still short after three rounds of repair on the routed design"
+        break
+    }
+    remove_fillers
     estimate_parasitics -placement
     read_corner_parasitics $::env(RESULTS_DIR)/6_0_eco_routed.spef
     if {$setup < 0.0} {
@@ -363,22 +380,18 @@ for {set round 1} {1} {incr round} {
     route_again $block
 }
 
-# FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# The flow's final steps read the ECO's database as the filled one.
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-
 # RESULT
-# The routed result is extracted again and its worst slacks and electrical
-# violations go into this log, so that a run shows what sign-off will find.
-extract_kit_parasitics $::env(RESULTS_DIR)/6_0_eco_after.spef
-read_corner_parasitics $::env(RESULTS_DIR)/6_0_eco_after.spef
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-utl::info FLW 986 [format "worst setup slack %.3f ns in the sign-off modes' case" [sta::time_sta_ui [functional_setup_slack]]]
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+# The chosen route becomes the filled database that the flow's final steps read.
+set chosen [lindex $routes end 0]
+set clean [lmap route $routes {expr {[lindex $route 1] >= 0.0 && [lindex $route 2] == 0 ? $route : [continue]}}]
+set within [lmap route $routes {expr {[lindex $route 2] == 0 ? $route : [continue]}}]
+if {[llength $clean]} {
+    set chosen [lindex $clean 0 0]
+} elseif {[llength $within]} {
+    set chosen [lindex [lsort -real -decreasing -index 1 $within] 0 0]
+}
+foreach route $routes {
+    utl::info FLW 985 [format "route %d: worst slack %.3f ns, %d pins over their limits%s" {*}$route [expr {[lindex $route 0] == $chosen ? ", chosen" : ""}]]
+}
+file copy -force $::env(RESULTS_DIR)/6_0_eco_route$chosen.odb $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_0_eco_route$chosen.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

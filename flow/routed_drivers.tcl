@@ -132,6 +132,7 @@ proc size_signal_drivers {slew_limit slew_share buffer} {
         }
     }
     set over_limit [expr {[llength $pins] + [llength $ports]}]
+    set ::routed_pins_over_limit $over_limit
     set threshold [expr {$slew_limit * $slew_share}]
     set near 0
     foreach pin [get_pins -hierarchical -filter "direction == input"] {
