@@ -371,7 +371,11 @@ for {set round 1} {1} {incr round} {
     remove_fillers
     estimate_parasitics -placement
     read_corner_parasitics $::env(RESULTS_DIR)/6_0_eco_routed.spef
-    if {$setup < 0.0} {
+    # Setup is repaired whenever the route leaves it under the repair's margin,
+    # so that the next route starts with room: in run L28 the second route left
+    # +0.119 ns, no round repaired it, and the third came out at -0.014 ns on the
+    # same path. Hold is repaired to its margin in every round.
+    if {$setup < [sta::time_ui_sta $::env(SETUP_SLACK_MARGIN)]} {
         repair_setup
     }
     repair_hold $block
