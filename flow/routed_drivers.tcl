@@ -288,7 +288,7 @@ proc size_port_clock_drivers {clock corner limit ports cells} {
     if {![dict size $registers]} {
         error "no port register found on $ports"
     }
-    for {set round 0} {$round < 3} {incr round} {
+    for {set round 0} {1} {incr round} {
         set all [::clock_arrival::latencies [::clock_arrival::macros]]
         if {![dict exists $all $clock]} {
             error "no register arrival on $clock"
@@ -322,11 +322,10 @@ proc size_port_clock_drivers {clock corner limit ports cells} {
         }
         utl::info FLW 963 [format "%s at %s: %d port registers, mean arrival %.3f ns over %d registers, worst offset %+.3f ns, %d later and %d earlier than %.3f ns" \
             $clock $corner [dict size $offsets] [sta::time_sta_ui $mean] [llength $times] $worst [dict size $late] $early $limit]
-        if {![dict size $late]} {
+        if {![dict size $late] || $round == 3} {
             break
         }
         set changed 0
-        set removed {}
         foreach name [lsort [dict keys $late]] {
             if {![dict exists $late $name]} {
                 continue

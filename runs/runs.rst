@@ -1195,6 +1195,105 @@ make views, make cell-breakdown (``runs/cells.txt``) and make power-branches
 block now take 6.3 mW in idle (8.1 mW on T19), and the ungated clock trunk
 8.4 mW of cells and register clock pins.
 
+L27 and L28: every route of the ECO checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels were built again from synthesis on a new machine, from an empty
+build folder and a tree with no local change. The partition's flow to
+``5_route.odb`` took 25 minutes on 8 threads. The ECO changed in four ways ahead
+of L27: its driver sizing judges each pin against its own slew limit and sets no
+design-wide limit (so the SRAM pins' lower limits stand, and the first sizing
+found 15 pins over them, where L26's found none); clock sizing reads the slew at
+the load pins and may go on to ``sg13g2_buf_16``; every route is extracted and
+checked; and a round repairs setup as well as hold.
+
+L27's ECO stopped in its second round:
+
+.. code-block:: text
+
+   [INFO FLW-0988] route 1: worst setup slack -0.167 ns, hold -0.076 ns
+   [INFO FLW-0988] route 2: worst setup slack -1.318 ns, hold 0.058 ns
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_mac/fanout3092/X' and net 'u_mac/net3091' at grid (406800, 39600): found route to 7 pins, expected 8
+
+Each round had run ``repair_design`` after the setup and hold repair. With the
+design globally routed, the resizer builds its buffer trees from the global
+routes, which the repair has left behind, and the buffers that it placed that way
+in the first round gave the second route its 1.3 ns miss; in the second it
+stopped. The rounds no longer run it; the driver sizing covers slew and
+capacitance there.
+
+L28 ran the ECO on the same routed database with four routes:
+
+.. code-block:: text
+
+   [INFO FLW-0988] route 1: worst setup slack -0.167 ns, hold -0.076 ns
+   [INFO FLW-0988] route 2: worst setup slack 0.119 ns, hold 0.057 ns
+   [INFO FLW-0988] route 3: worst setup slack -0.014 ns, hold 0.033 ns
+   [INFO FLW-0988] route 4: worst setup slack 0.152 ns, hold 0.065 ns
+
+The second route met timing, but its driver sizing found nets over 80% of the
+slew limit and one SRAM pin over its own, so the rounds went on; the third route
+came out short on ``rst_n`` into bank A's SRAM enable, and the fourth met timing
+again with one net at 0.31 pF against 0.30. Sign-off of L28 (stopped once these
+were known) found:
+
+.. code-block:: text
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst _2812_/Y 305.7 fF (at most 300)
+   fail rules/Min_Area/Metal2: 8722 in .../routing/violations.txt: _0001_ at 148.800 545.160 um, ...
+   fail rules/Min_Area/Metal3: 869 in .../routing/violations.txt
+   fail rules/Min_Area/Metal4: 201 in .../routing/violations.txt
+   fail rules/Metal_Spacing/Metal2: 2, rules/NS_Metal/Metal4: 1
+
+and passed setup, hold, clocks, LVS and antenna. Sign-off notes that the
+extraction drops the router's patches, so the database must be written before
+it; L28's ECO wrote its database after the extraction of its last route. The
+ECO now fills and writes each route before extracting it, and keeps the first
+route that meets timing and every pin's limit, or else the best-timed route
+with no pin over its limit. A round repairs setup whenever a route leaves less
+than the repair's margin (0.15 ns), since L28's second route had +0.119 ns on
+the path that its third then missed. The routed partition checks at 56.1%
+utilization; the specification sets the target after placement, where L27 is at
+52.1% (the final floorplan check now reports the routed figure and judges the
+placed one).
+
+T23: the unit's trial on the routed partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T23 ran the unit's flow in a scratch folder on views of L27's routed partition
+before its ECO (``5_route.odb``), while the partition's ECO ran, to see the
+unit's tree and ECO early. Synthesis to global routing took 12 minutes. Its
+port registers, read as sign-off's constraint helper reads them, spread from
+-0.40 to +0.56 ns about the mean at global routing (slow corner):
+
+.. code-block:: text
+
+   -0.395 u_west.skid_head[67]$_DFF_P_  <- clkbuf_2_1__f_u_west.u_head_icg.u_cell_region3_clock (sg13g2_buf_8)
+   +0.561 u_west.skid_tail[29]$_DFF_P_  <- clkbuf_1_0__f_u_west.u_tail_icg.u_cell_region4_clock (sg13g2_buf_8)
+
+The late tail registers sit behind a run of six ``sg13g2_buf_8`` delay stages
+(``delaybuf_198`` to ``delaybuf_204``) that the tree builder put between the
+trunk and their region gate; their leaf drivers are already ``sg13g2_buf_8``,
+so the ECO's leaf sizing could do nothing for them. The ECO now takes out, above
+a late port register, the nearest delay stage with one load whose removal leaves
+every port register below it within the limit. On T23's routed database its
+first extraction found 55 port registers over 0.40 ns (worst +0.761 ns); over
+three rounds four stages came out (``delaybuf_199`` and ``delaybuf_202``, then
+``delaybuf_198``, then ``delaybuf_201``), and the worst came to +0.540 and then
++0.407 ns; that ECO did not read the arrivals after its third removal (it now
+does).
+
+T23's ECO then reported a worst setup slack of -1.54 ns after its first route,
+from ``test_mode`` into a partition's clock gates (the partition's Liberty
+gives ``test_mode`` a setup of 5.1 ns). The flow's constraints leave the test
+controls free, and no sign-off mode times that path: func and mbist hold
+``test_mode`` and ``scan_en`` at 0, and shift holds them at 1 with a 40 ns
+period. Every round would have repaired and routed again for it. The unit's ECO
+now judges and repairs setup with those two ports held at 0
+(``ECO_FUNCTIONAL_CASE``), and hold with them free; on T23's routed database
+that reads +0.034 ns where the flow's mode reads -1.73 ns. T23 was stopped in
+its second round.
+
 Not run yet
 ~~~~~~~~~~~
 
