@@ -336,10 +336,9 @@ route_again $block
 # drops the router's patches: run L27 wrote its database after the extraction
 # of its last route and lost them (8,722 Min_Area markers on Metal2 at
 # sign-off). A round's routes can also be worse than an earlier round's (L27:
-# +0.119 ns after the second route, -0.014 ns after the third), so the result
-# is the first route with setup, hold and every pin's limits met, or else the
-# route whose worst slack is best among those with no pin over its limit, or
-# else the last.
+# +0.119 ns after the second route, -0.014 ns after the third), so the rounds
+# stop at the first route with setup, hold and every pin's limits met, and the
+# result is the route with the fewest misses (see RESULT).
 set routes {}
 for {set round 1} {1} {incr round} {
     filler_placement $::env(FILL_CELLS)
@@ -360,7 +359,7 @@ for {set round 1} {1} {incr round} {
     utl::info FLW 988 [format "route %d: worst setup slack %.3f ns%s, hold %.3f ns, %d pins over their limits" \
         $round [sta::time_sta_ui $setup] [expr {[info exists ::env(ECO_FUNCTIONAL_CASE)] ? " with $::env(ECO_FUNCTIONAL_CASE)" : ""}] \
         [sta::time_sta_ui $hold] $over]
-    lappend routes [list $round [sta::time_sta_ui [expr {min($setup, $hold)}]] $over]
+    lappend routes [list $round [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $over]
     if {$setup >= 0.0 && $hold >= 0.0 && $over == 0} {
         break
     }
@@ -385,17 +384,18 @@ for {set round 1} {1} {incr round} {
 }
 
 # RESULT
-# The chosen route becomes the filled database that the flow's final steps read.
-set chosen [lindex $routes end 0]
-set clean [lmap route $routes {expr {[lindex $route 1] >= 0.0 && [lindex $route 2] == 0 ? $route : [continue]}}]
-set within [lmap route $routes {expr {[lindex $route 2] == 0 ? $route : [continue]}}]
-if {[llength $clean]} {
-    set chosen [lindex $clean 0 0]
-} elseif {[llength $within]} {
-    set chosen [lindex [lsort -real -decreasing -index 1 $within] 0 0]
-}
+# The chosen route becomes the filled database that the flow's final steps read:
+# the one with the fewest of the three misses (setup, hold, a pin over its
+# limit), and among those the best worst slack.
+set ranked {}
 foreach route $routes {
-    utl::info FLW 985 [format "route %d: worst slack %.3f ns, %d pins over their limits%s" {*}$route [expr {[lindex $route 0] == $chosen ? ", chosen" : ""}]]
+    lassign $route round setup hold over
+    set misses [expr {($setup < 0.0 ? 1 : 0) + ($hold < 0.0 ? 1 : 0) + ($over > 0 ? 1 : 0)}]
+    lappend ranked [list $round $misses [expr {min($setup, $hold)}]]
+}
+set chosen [lindex [lsort -integer -index 1 [lsort -real -decreasing -index 2 $ranked]] 0 0]
+foreach route $routes {
+    utl::info FLW 985 [format "route %d: worst setup slack %.3f ns, hold %.3f ns, %d pins over their limits%s" {*}$route [expr {[lindex $route 0] == $chosen ? ", chosen" : ""}]]
 }
 file copy -force $::env(RESULTS_DIR)/6_0_eco_route$chosen.odb $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/6_0_eco_route$chosen.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
