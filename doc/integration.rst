@@ -3,11 +3,12 @@ Integration notes
 
 ``vpu`` goes into the chip as one hard block, with the four hardened ``vpu_line``
 partitions and all twelve SRAMs inside it. ``make views`` writes the views of
-the partition's run L26 and the unit's run T22 (see `Hand-off views`_). The
-outline, pins, supply taps and test structure are the same in every run since
-T16; the figures below that name runs L19 and T16 (tap currents, mean clock
-arrivals, the ``east_ready`` hold window and the clock insertion) were not
-measured again on L26 and T22. What the ports do is specified in *Interface of vpu*.
+the partition's final run and the unit's final run (see `Hand-off views`_); the
+last runs are L29 and T25, and ``make views`` has not yet been run on them (its
+last run was on L26 and T22). The outline, pins, supply taps and test structure
+are the same in every run since T16; the figures below that name runs L19 and
+T16 (tap currents, mean clock arrivals, the ``east_ready`` hold window and the
+clock insertion) were not measured again on later runs. What the ports do is specified in *Interface of vpu*.
 Here we give what the chip's floorplan, supplies, clock tree, resets and test
 need from it. The unit is not signed off yet, and its misses are listed in
 *honeyberry-vpu*, section *Open items*.
