@@ -46,8 +46,10 @@ they were made on.
 | unit setup and hold | at least 0 | +0.099 ns and +0.004 ns | T25 sign-off |
 | port skew at the unit | at most 0.5 ns | 0.599 ns (9 of 530 registers) | T25 sign-off |
 | static IR drop at full load, unit and partition | at most 1.2% and 0.4% | 0.271% and 0.103% | T25 and L29 sign-off |
-| total static IR drop at 1.25x full load | at most 2% per rail | see `runs/runs.rst` (T25 scripts) | `make ir-drop` |
-| idle and two-line power | at most 15% and 60% of full load | see `runs/runs.rst` (T25 scripts) | `make power` |
+| total static IR drop at 1.25x full load | at most 2% per rail | VDD 1.041%, VSS 0.576% | `make ir-drop` on L29 and T25 |
+| idle and two-line power | at most 15% and 60% of full load | 13.9% and 59.4% (14.3 and 61.0 of 102.8 mW) | `make power` on L29 and T25 |
+| flat timing across the hierarchy, setup and hold | at least 0 | -0.045 ns and -0.007 ns | `make flat-timing` on L29 and T25 |
+| scan chains flushed, four-state reset check | pass | both pass | `make scan-shift`, `make xsim` on L29 and T25 |
 | DRC and LVS | clean | both clean at both levels | sign-off |
 | partition utilization | 53 +- 2% after placement | 52.1% placed (56.1% routed) | own script, L29 |
 | outline | 2:1, at most 9,020,000 um2 | 4,247.04 x 2,123.52 um | T25 |
@@ -72,7 +74,10 @@ own scripts' misses under keys that start with `scripts:`. In short:
 * Partition: one SRAM data pin at 0.5961 ns against its own limit of 0.5952 ns
   (run L29). Every full re-route of the ECO left some pin over a limit; its
   second route was taken, with timing met.
-* The project's scripts on L29 and T25: see `runs/runs.rst`.
+* Flat timing on L29 and T25: setup -0.045 ns from the reset synchronizer into a
+  partition's SRAM enable, and hold -0.007 ns from `east_ready` at the fast
+  corner; its port reference reads a mean arrival 1.4 ns earlier than the
+  unit's sign-off, not yet traced.
 * The kit's density rules are not run: the unit is handed over without metal
   fill, which the chip's fill provides (`doc/integration.rst`).
 * The integration notes' tap currents, mean clock arrivals, `east_ready` hold
