@@ -16,7 +16,10 @@ set built [string match {[4-6]_*} $source]
 if {$built} {
     set ::clock_tree_built 1
 }
-read_sdc $::env(SDC_FILE)
+# The port delays are left out: the writer sets them aside, and the check arcs
+# are timed from each input alone (check_arcs.tcl).
+source [file join [file dirname [info script]] check_arcs.tcl]
+read_sdc_without_port_delays $::env(SDC_FILE)
 if {$built} {
     set_propagated_clock [all_clocks]
 }
@@ -34,6 +37,15 @@ if {[string match 6_* $source]} {
 
 set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) $view
+
+# Setup and hold arcs with the derates (check_arcs.tcl)
+set margins [derated_check_margins]
+set file [open $view]
+set text [read $file]
+close $file
+set file [open $view w]
+puts -nonewline $file [apply_check_margins $text $margins]
+close $file
 
 # CLOCK INSERTION
 # Before the clock tree the gated clock nets are unbuffered, and the model's clock

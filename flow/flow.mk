@@ -96,6 +96,12 @@ line-check: line-place
 # and GDS steps run again. It is redone when the routed database or the script is
 # newer than its stamp.
 ECO_SCRIPT = $(PROJECT_ROOT)/flow/eco.tcl
+ECO_SCRIPTS = $(ECO_SCRIPT) $(addprefix $(PROJECT_ROOT)/flow/,eco_procs.tcl extraction.tcl routed_drivers.tcl)
+
+# The patch makes the last repairs on the ECO's chosen route and routes only
+# the nets that they touch (flow/patch.tcl).
+PATCH_SCRIPT = $(PROJECT_ROOT)/flow/patch.tcl
+PATCH_SCRIPTS = $(PATCH_SCRIPT) $(addprefix $(PROJECT_ROOT)/flow/,eco_procs.tcl extraction.tcl routed_drivers.tcl)
 
 # The ECO reads sign-off's extraction at each corner (flow/extraction.tcl). With
 # no setup margin on it, re-routing the repaired nets left the partition 0.025 ns
@@ -108,14 +114,19 @@ ECO_SCRIPT = $(PROJECT_ROOT)/flow/eco.tcl
 # T19 kept a sg13g2_buf_1 on 488 fF), so the ECO resizes freely.
 ECO_MARGINS = SETUP_SLACK_MARGIN=0.15 SLEW_MARGIN=20 CAP_MARGIN=20 MATCH_CELL_FOOTPRINT=0
 
-# The ECO starts from the routed database and writes the final one itself. The
+# The ECO starts from the routed database, and the patch after it writes the
+# final one. The
 # flow's finish target is not run ahead of it, since it streams the GDS again on
 # every call, and a new GDS (a new time stamp inside) no longer matches the
 # sign-off run of the partition that the top's checks look for.
-line-eco: line-route $(LINE_RESULTS)/eco.stamp
+line-eco: line-route $(LINE_RESULTS)/patch.stamp
 
-$(LINE_RESULTS)/eco.stamp: $(LINE_RESULTS)/5_route.odb $(ECO_SCRIPT) $(PROJECT_ROOT)/flow/extraction.tcl $(PROJECT_ROOT)/flow/routed_drivers.tcl
+$(LINE_RESULTS)/eco.stamp: $(LINE_RESULTS)/5_route.odb $(ECO_SCRIPTS)
 	$(LINE_ORFS) NUM_CORES=$(ROUTE_CORES) $(ECO_MARGINS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco
+	touch $@
+
+$(LINE_RESULTS)/patch.stamp: $(LINE_RESULTS)/eco.stamp $(PATCH_SCRIPTS)
+	$(LINE_ORFS) NUM_CORES=$(ROUTE_CORES) $(ECO_MARGINS) run RUN_SCRIPT=$(PATCH_SCRIPT) RUN_LOG_NAME_STEM=6_0_patch
 	$(LINE_ORFS) NUM_CORES=$(ROUTE_CORES) do-6_report do-gds
 	touch $@
 
@@ -189,10 +200,16 @@ vpu-image: vpu-place
 vpu-check-final: vpu-eco vpu-check
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_floorplan.tcl CHECK_ODB=6_final.odb RUN_LOG_NAME_STEM=check_floorplan_final
 
-vpu-eco: vpu-route $(TOP_RESULTS)/eco.stamp
+vpu-eco: vpu-route $(TOP_RESULTS)/patch.stamp
 
-$(TOP_RESULTS)/eco.stamp: $(TOP_RESULTS)/5_route.odb $(ECO_SCRIPT) $(PROJECT_ROOT)/flow/extraction.tcl $(PROJECT_ROOT)/flow/routed_drivers.tcl
+$(TOP_RESULTS)/eco.stamp: $(TOP_RESULTS)/5_route.odb $(ECO_SCRIPTS)
 	$(TOP_ORFS) NUM_CORES=$(ROUTE_CORES) $(ECO_MARGINS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco
+	touch $@
+
+# The patch at the top reads the partition's views, which it times the
+# partition by.
+$(TOP_RESULTS)/patch.stamp: $(TOP_RESULTS)/eco.stamp $(PATCH_SCRIPTS) $(foreach corner,$(VIEW_CORNERS),$(LINE_RESULTS)/vpu_line_$(corner).lib)
+	$(TOP_ORFS) NUM_CORES=$(ROUTE_CORES) $(ECO_MARGINS) run RUN_SCRIPT=$(PATCH_SCRIPT) RUN_LOG_NAME_STEM=6_0_patch
 	$(TOP_ORFS) NUM_CORES=$(ROUTE_CORES) do-6_report do-gds
 	touch $@
 

@@ -216,7 +216,7 @@ proc size_signal_drivers {slew_limit slew_share buffer} {
 # one load, the nearest to the register whose removal leaves every port
 # register below it within the limit; without one, its clock driver takes the
 # next of the given cells. The arrivals are read again after each round, at most
-# three times. A port register that is early is reported only.
+# three times unless a count of rounds is given. A port register that is early is reported only.
 proc port_registers {block ports} {
     set inputs {}
     set outputs {}
@@ -282,7 +282,7 @@ proc stage_delay {inst} {
     expr {[get_property [get_pins "$name/X"] arrival_max_rise] - [get_property [get_pins "$name/A"] arrival_max_rise]}
 }
 
-proc size_port_clock_drivers {clock corner limit ports cells} {
+proc size_port_clock_drivers {clock corner limit ports cells {rounds 3}} {
     set block [ord::get_db_block]
     set registers [port_registers $block $ports]
     if {![dict size $registers]} {
@@ -322,7 +322,7 @@ proc size_port_clock_drivers {clock corner limit ports cells} {
         }
         utl::info FLW 963 [format "%s at %s: %d port registers, mean arrival %.3f ns over %d registers, worst offset %+.3f ns, %d later and %d earlier than %.3f ns" \
             $clock $corner [dict size $offsets] [sta::time_sta_ui $mean] [llength $times] $worst [dict size $late] $early $limit]
-        if {![dict size $late] || $round == 3} {
+        if {![dict size $late] || $round == $rounds} {
             break
         }
         set changed 0

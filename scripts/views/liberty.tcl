@@ -50,7 +50,8 @@ set ::env(VPU_VIEWS) 1
 set ::clock_tree_built 1
 rename set_driving_cell set_driving_cell_skipped
 proc set_driving_cell {args} {}
-read_sdc $::env(VIEW_SDC)
+source [file join [file dirname [info script]] .. .. flow check_arcs.tcl]
+read_sdc_without_port_delays $::env(VIEW_SDC)
 rename set_driving_cell {}
 rename set_driving_cell_skipped set_driving_cell
 set_propagated_clock [all_clocks]
@@ -68,9 +69,11 @@ if {[string first set_driving_cell $text] >= 0} {
 set view $::env(VIEW_LIB)
 write_timing_model -library_name ${name}_$corner -cell_name $name $view
 
-# The writer leaves the area without its semicolon.
+# The writer leaves the area without its semicolon, and its setup and hold arcs
+# without the derates (flow/check_arcs.tcl).
+set margins [derated_check_margins]
 set channel [open $view]
-set text [read $channel]
+set text [apply_check_margins [read $channel] $margins]
 close $channel
 regsub {(\n\s+area : [0-9.]+) *\n} $text "\\1 ;\n" text
 regsub {comment\s+: "";} $text "comment : \"Written by scripts/views/liberty.tcl from 6_final.odb of run $::env(VIEW_RUN) with the sign-off SPEF at $corner\";" text
