@@ -37,43 +37,53 @@ proc read_sdc_without_port_delays {sdc} {
 proc derated_check_margins {} {
     set margins {}
     set clocks [all_clocks]
-    set clock_ports [get_property $clocks sources]
-    set clock_port_names [lmap port $clock_ports {get_full_name $port}]
+    set clock_port_names {}
+    foreach clock $clocks {
+        foreach source [get_property $clock sources] {
+            lappend clock_port_names [get_full_name $source]
+        }
+    }
     foreach port [all_inputs] {
         set name [get_full_name $port]
         if {$name in $clock_port_names} {
             continue
         }
+        # One search a transition and path type for all clocks: the margin
+        # counts from the data's arrival after the input and the capturing
+        # clock's own delay, whichever clock launches it.
+        set add {}
         foreach clock $clocks {
-            set clock_name [get_name $clock]
-            set clock_port [get_full_name [lindex [get_property $clock sources] 0]]
-            set_input_delay 0.0 -clock $clock $port
-            foreach input_edge {rise fall} {
-                foreach path_delay {max min} {
-                    set kind [expr {$path_delay eq "max" ? "setup" : "hold"}]
-                    foreach end [find_timing_paths -${input_edge}_from $port -path_delay $path_delay \
-                                     -group_path_count 20 -endpoint_path_count 1] {
-                        if {[$end is_output_delay] || !([$end is_check] || [$end is_gated_clock])} {
-                            continue
-                        }
-                        set target [$end target_clk]
-                        if {$target eq "NULL" || [get_name $target] ne $clock_name} {
-                            continue
-                        }
-                        set edge [[$end target_clk_edge] transition]
-                        set type [dict get {rise rising fall falling ^ rising v falling} $edge]
-                        if {$path_delay eq "max"} {
-                            set margin [expr {[$end data_arrival_time] - [$end target_clk_delay] + [$end margin]}]
-                        } else {
-                            set margin [expr {[$end target_clk_delay] - [$end data_arrival_time] + [$end margin]}]
-                        }
-                        set key [list $name $clock_port ${kind}_$type $input_edge]
-                        if {![dict exists $margins $key] || [dict get $margins $key] < $margin} {
-                            dict set margins $key $margin
-                        }
+            set_input_delay 0.0 -clock $clock {*}$add $port
+            set add -add_delay
+        }
+        foreach input_edge {rise fall} {
+            foreach path_delay {max min} {
+                set kind [expr {$path_delay eq "max" ? "setup" : "hold"}]
+                foreach end [find_timing_paths -${input_edge}_from $port -path_delay $path_delay \
+                                 -group_path_count 20 -endpoint_path_count 1] {
+                    if {[$end is_output_delay] || !([$end is_check] || [$end is_gated_clock])} {
+                        continue
+                    }
+                    set target [$end target_clk]
+                    if {$target eq "NULL"} {
+                        continue
+                    }
+                    set clock_port [get_full_name [lindex [get_property $target sources] 0]]
+                    set edge [[$end target_clk_edge] transition]
+                    set type [dict get {rise rising fall falling ^ rising v falling} $edge]
+                    if {$path_delay eq "max"} {
+                        set margin [expr {[$end data_arrival_time] - [$end target_clk_delay] + [$end margin]}]
+                    } else {
+                        set margin [expr {[$end target_clk_delay] - [$end data_arrival_time] + [$end margin]}]
+                    }
+                    set key [list $name $clock_port ${kind}_$type $input_edge]
+                    if {![dict exists $margins $key] || [dict get $margins $key] < $margin} {
+                        dict set margins $key $margin
                     }
                 }
             }
+        }
+        foreach clock $clocks {
             unset_input_delay -clock $clock $port
         }
     }

@@ -81,7 +81,7 @@ $(VIEWS_LINE_DIR)/vpu_line_%.spef: $(LINE_RESULTS)/6_final.odb $(VIEWS_SIGNOFF_L
 	$(call views_made,$@,$(VIEWS_RUN_LINE),copy of signoff/$(notdir $(VIEWS_SIGNOFF_LINE))/parasitics by scripts/views/signoff_files.py)
 
 $(VIEWS_LINE_DIR)/vpu_line_%.lib: $(LINE_RESULTS)/6_final.odb $(VIEWS_LINE_DIR)/vpu_line_%.spef $(VIEWS_WORK)/vpu_line.sdc \
-                              $(VIEWS_SCRIPTS)/liberty.tcl $(VIEWS_READER)
+                              $(VIEWS_SCRIPTS)/liberty.tcl $(PROJECT_ROOT)/flow/check_arcs.tcl $(VIEWS_READER)
 	$(call views_logged,vpu_line_$*,VIEW_ODB=$< VIEW_NAME=vpu_line VIEW_CORNER=$* VIEW_LIBS="$(VIEWS_LIBS_$*)" \
 	    VIEW_SPEF=$(word 2,$^) VIEW_SDC=$(word 3,$^) VIEW_LIB=$@ VIEW_WORK=$(VIEWS_WORK) VIEW_RUN=$(VIEWS_RUN_LINE) \
 	    $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/liberty.tcl)
