@@ -1,16 +1,17 @@
 # PATCH ON THE CHOSEN ROUTE
-# The ECO (eco.tcl) routes the whole design again after each repair, and every
-# such route moved slews and timing by about as much as the repair had gained:
-# L29's chosen route kept one SRAM pin 0.9 ps over its slew limit, and T25's
-# routes moved the port skew from +0.521 to +0.599 ns. The patch makes the last
-# repairs on the chosen route and routes only the nets whose pins changed,
-# moved or were added, keeping every other wire:
+# The last repairs, made on the ECO's chosen route (eco.tcl) with the timing
+# views that the level is signed off with:
 #   - late port registers lose further delay stages (ECO_PORT_SKEW_PORTS),
 #   - drivers of pins over their limits are sized up,
 #   - setup is repaired where it is under PATCH_SETUP_MARGIN and hold where it
 #     is under PATCH_HOLD_MARGIN, setup with the test controls held
 #     (ECO_FUNCTIONAL_CASE).
-# Unchanged cells are locked while the new and resized ones are legalized.
+# Unchanged cells are locked while the new and resized ones are legalized, and
+# the design is routed again in full. Routing only the touched nets, with the
+# other wires kept, did not converge on L29's chosen route: the router stopped
+# on kept wires (DRT-1010) until the 887 nets with extension points were routed
+# again as well, and then its first passes reported about 205,000 violations
+# and did not fall (record of L30 in runs/runs.rst).
 # The patched route is extracted and checked like the ECO's routes, and it
 # takes the place of 6_1_fill.odb only if it has no more misses than the
 # chosen route and no worse a worst slack; otherwise the chosen route does.
@@ -67,16 +68,7 @@ read_corner_parasitics $spef
 set_dont_use $::env(DONT_USE_CELLS)
 set before [measure "chosen route"]
 
-# Each net's pins, and each cell's master, place and status, before the edits
-proc net_pins {net} {
-    lsort [lmap iterm [$net getITerms] {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
-}
-set pins_before {}
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        dict set pins_before [$net getName] [net_pins $net]
-    }
-}
+# Each cell's master, place and status before the edits
 set cells_before {}
 foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
@@ -84,7 +76,6 @@ foreach inst [$block getInsts] {
 
 # EDITS
 remove_fillers
-global_route -start_incremental
 
 if {[info exists ::env(ECO_PORT_SKEW_PORTS)]} {
     size_port_clock_drivers clk_core slow 0.40 $::env(ECO_PORT_SKEW_PORTS) {sg13g2_buf_4 sg13g2_buf_8} 6
@@ -126,116 +117,19 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Wires off every net whose pins changed or whose cells changed or moved
+# Cells added, changed or moved
 set changed_cells 0
-set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $cells_before $name] && [lrange [dict get $cells_before $name] 0 2] eq $now} {
-        continue
-    }
-    incr changed_cells
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] 1
-        }
+    if {![dict exists $cells_before $name] || [lrange [dict get $cells_before $name] 0 2] ne $now} {
+        incr changed_cells
     }
 }
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    set name [$net getName]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-        dict set touched $name 1
-    }
-}
-# The router reads the kept wires too, and stops (DRT-1010) on a kept wire
-# whose extension points (the decoder's POINT_EXT) it takes for a segment that
-# is not orthogonal: 888 of L29's 29,800 routed nets have them. Those nets are
-# routed again too.
-set decoder [odb::dbWireDecoder]
-set extended 0
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL" || [dict exists $touched [$net getName]]} {
-        continue
-    }
-    $decoder begin $wire
-    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-        if {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
-            dict set touched [$net getName] 1
-            incr extended
-            break
-        }
-    }
-}
-utl::info FLW 954 "$extended kept nets have extension points"
-set rerouted 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr rerouted
-}
-utl::info FLW 957 "$changed_cells cells added, changed or moved, $locked locked; $rerouted nets to route again"
+utl::info FLW 957 "$changed_cells cells added, changed or moved, $locked locked"
 
-# ROUTING of the touched nets
-# Should the router still stop on a kept wire (DRT-1010), the nets that it
-# names lose their wires as well, and it starts again, at most five times.
-proc route_kept {args} {
-    set block [ord::get_db_block]
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route {*}$args} message options]
-        set text [utl::teeStringEnd]
-        if {!$failed} {
-            return
-        }
-        set names [lsort -unique [lmap {all name} [regexp -all -inline {DRT-1010\] Unsupported non-orthogonal wire [^\n]* on net (\S+)} $text] {set name}]]
-        if {![llength $names] || $attempt == 5} {
-            return -options $options $message
-        }
-        foreach name $names {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                set net [$block findNet [string map {\\ {}} $name]]
-            }
-            if {$net eq "NULL"} {
-                error "DRT-1010 names net $name, which is not in the design"
-            }
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        utl::info FLW 955 "attempt $attempt: [llength $names] kept nets with segments that are not orthogonal lose their wires"
-    }
-}
-
-global_route -end_incremental
-set route_args [list -output_drc $::env(REPORTS_DIR)/patch_route_drc.rpt -verbose 1]
-if {[info exists ::env(OR_SEED)]} {
-    lappend route_args -or_seed $::env(OR_SEED)
-}
-route_kept {*}$route_args
-for {set round 0} {$round < 6 && [check_antennas]} {incr round} {
-    if {$round < 2} {
-        repair_antennas
-    } else {
-        repair_antennas -diode_only -ratio_margin 20
-    }
-    route_kept {*}$route_args
-}
-if {[check_antennas]} {
-    utl::warn FLW 995 "Antenna violations remain after $round rounds"
-}
+# ROUTING
+route_again $block
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
