@@ -12,7 +12,7 @@ TOP_SYNTH = $(TOP_RESULTS)/1_2_yosys.v
 SIGNOFF_JOBS = 8
 
 .PHONY: signoff signoff-line signoff-top signoff-scripts
-.PHONY: all bench bench-line bench-top mutants mutants-line mutants-top coverage coverage-line coverage-top early early-line early-top ci ci-flow model clean
+.PHONY: all bench bench-line bench-top mutants mutants-line mutants-top coverage coverage-line coverage-top early early-line early-top ci ci-flow test-check-arcs model clean
 
 all: bench
 
@@ -63,7 +63,11 @@ ci-flow: line-ci
 	$(MAKE) vpu-check VIEW_SOURCE=3_6_place_repair_timing
 
 ci:
-	$(MAKE) -j 5 --output-sync=target bench-line bench-top mutants-line mutants-top coverage ci-flow
+	$(MAKE) -j 5 --output-sync=target bench-line bench-top mutants-line mutants-top coverage test-check-arcs ci-flow
+
+# The timing views' check arcs with the derates (flow/check_arcs.tcl)
+test-check-arcs:
+	openroad -no_init -no_splash -exit $(PROJECT_ROOT)/tests/cases/check_arcs_test.tcl
 
 # PROTOCOL MODELS
 model:
