@@ -626,6 +626,17 @@ written on the partition's timing views. The constraints give every port budget
 against the clock pin of one register (``-reference_pin``), the one nearest to
 the mean clock arrival at all three corners. Loads are in pF.
 
+OpenROAD's timing-view writer times the block with the constraints' derates set
+aside, so its setup and hold arcs from the inputs would hold no on-chip
+variation, and a chip that derates only its own cells and wires would read
+them 5% of the inner data path and of the clock insertion short. Each setup
+and hold arc in the views is therefore timed again with the 5% derates, in the
+writer's own way, and set to the larger figure (``flow/check_arcs.tcl``): in
+the partition's slow view of run L29, 864 arcs rose, the most by 0.353 ns, and
+the setup arc from ``rst_n`` from 2.376 to 2.641 ns. The delay arcs (clock to
+output, input to output, clock insertion) are left as written; the chip's
+derates apply to them.
+
 The clock insertion at ``clk_core`` in the views of runs L19 and T16 was as follows (rising edge,
 min and max clock tree path):
 
