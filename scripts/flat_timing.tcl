@@ -62,27 +62,36 @@ pass "$label: [llength $leaf_cells] cells linked, [llength $partitions] partitio
 # it (0.82 ns earlier at the slow corner on runs L19 and T16). The constraints
 # take the reference from port_reference where it exists: the register of the
 # top, outside the partitions, nearest the mean of the top's registers at this
-# session's one corner, each register at the middle of its early and late
-# arrival of the rising edge. Clock gates are no registers of the tree.
+# session's one corner. The arrivals are those of sign-off's own constraint
+# helper (::clock_arrival::latencies, the active edge's latency midway between
+# early and late, clock gates and SRAMs left out). Until L29 and T25 they were the clock
+# pins' arrival_min_rise and arrival_max_rise properties, which gave a mean of
+# 3.683 ns at the slow corner against sign-off's 5.109 ns.
 proc ::port_reference {clock} {
     global partitions propagated label
     if {!$propagated} {
         return [list -clock $clock]
     }
     set_propagated_clock [all_clocks]
+    # The SRAMs are no registers of the tree, as in sign-off, which reads them
+    # as blocks.
+    set skip [lsort -unique [lmap cell [get_lib_cells -quiet */RM_IHPSG13_*] {get_name $cell}]]
+    set all [::clock_arrival::latencies $skip]
+    if {![dict exists $all $clock]} {
+        fail "$label: no register arrival on $clock for the port reference"
+        exit 1
+    }
     set times {}
-    foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+    dict for {pin corners} [dict get $all $clock] {
         set name [get_full_name $pin]
         if {[lsearch -glob $partitions [lindex [split $name /] 0]] >= 0} {
             continue
         }
-        set cell [get_property [get_cells -of_objects $pin] ref_name]
-        if {[string match *gcp* $cell]} {
-            continue
+        if {[dict size $corners] != 1} {
+            fail "$label: $name has arrivals at [dict size $corners] corners, one expected"
+            exit 1
         }
-        set early [get_property $pin arrival_min_rise]
-        set late [get_property $pin arrival_max_rise]
-        lappend times [list [expr {($early + $late) / 2.0}] $name $pin]
+        lappend times [list [sta::time_sta_ui [lindex [dict values $corners] 0]] $name $pin]
     }
     if {![llength $times]} {
         fail "$label: no register of the top on $clock for the port reference"
