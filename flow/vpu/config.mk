@@ -70,3 +70,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/diodes.tcl
 # "heap underflow during 3D maze routing" (GRT-0183, run T20). The ECO
 # repairs the routed design with its extraction, so that repair is left out.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# The patch (flow/patch.tcl) repairs setup and hold only where they miss. With
+# its default margins (0.05 and 0.03 ns) the setup repair after the port-skew
+# edits stopped OpenROAD with a segmentation fault in the global router's
+# dirty-net update (GlobalRouter::addDirtyNet under SwapPinsMove), on T25's
+# chosen route, where the edits had already taken setup from -0.116 to
+# +0.045 ns.
+export PATCH_SETUP_MARGIN = 0.0
+export PATCH_HOLD_MARGIN = 0.0
