@@ -64,9 +64,7 @@ pass "$label: [llength $leaf_cells] cells linked, [llength $partitions] partitio
 # top, outside the partitions, nearest the mean of the top's registers at this
 # session's one corner. The arrivals are those of sign-off's own constraint
 # helper (::clock_arrival::latencies, the active edge's latency midway between
-# early and late, clock gates and SRAMs left out). Until L29 and T25 they were the clock
-# pins' arrival_min_rise and arrival_max_rise properties, which gave a mean of
-# 3.683 ns at the slow corner against sign-off's 5.109 ns.
+# early and late, clock gates and SRAMs left out).
 proc ::port_reference {clock} {
     global partitions propagated label
     if {!$propagated} {
@@ -107,17 +105,26 @@ set propagated [expr {$::env(CLOCKS) eq "propagated"}]
 if {$propagated} {
     set clock_tree_built 1
 }
+
+# PARASITICS
+# They are read before the constraints, since the port reference is taken from
+# the clock arrivals while the constraints are read, as in sign-off and in the
+# ECO; and again after them, which set port loads. Read only after them, as
+# until runs L29 and T25, the reference came from the tree without its wires: a
+# mean arrival of 3.683 ns at the slow corner against sign-off's 5.109 ns.
+proc read_parasitics {} {
+    global inputs partitions
+    read_spef [dict get $inputs "top parasitics"]
+    foreach partition $partitions {
+        read_spef -path $partition [dict get $inputs "partition parasitics"]
+    }
+}
+read_parasitics
 read_sdc [dict get $inputs "top constraints"]
 if {$propagated} {
     set_propagated_clock [all_clocks]
 }
-
-# PARASITICS
-# They are read after the constraints, which set port loads.
-read_spef [dict get $inputs "top parasitics"]
-foreach partition $partitions {
-    read_spef -path $partition [dict get $inputs "partition parasitics"]
-}
+read_parasitics
 # A wire that shares its name with an instance (the scan output gates) keeps its
 # wire but loses the nodes that the file names after it: such drivers are partial.
 #
