@@ -11,26 +11,32 @@ within two symbols. The unit (`vpu`) holds four copies of one hardened partition
 
 ![routed unit](runs/img/vpu_final.png)
 
-The routed unit (run T25), with the partitions as their abstracts along the north
+The routed unit (run T26), with the partitions as their abstracts along the north
 edge; the picture is made by `flow/image.py` from the final DEF.
 
-The design is **not signed off**, and release 1.0 has not been made. Both levels
-were built again from synthesis with the committed scripts (partition run L29,
-unit run T25) and have had a whole `signoff run`. The partition's run is OPEN:
-28 checks pass, and one SRAM data pin 0.9 ps over its own slew limit stands in
-the pending list. The unit's run passes 29 checks, slack (setup +0.099 ns, hold
-+0.004 ns), electrical, clock-pin slew, DRC, LVS, antenna and IR among them; the
-port skew limit (0.599 ns against 0.5, nine of 530 registers) stands in the
-pending list, and the unit's `levels` check is open while the partition is.
-`signoff run --release` was not run, since both levels have open items. The
-levels were built stage by stage through the make targets, not as one
-`make signoff` from a clean checkout (`runs/runs.rst`, *Not run yet*).
+The design is **not signed off**, and release 1.0 has not been made. The
+partition is run L29 and the unit run T26, a patch on T25's routed database
+(`runs/runs.rst`). The partition's `signoff run` is OPEN: 28 checks pass, and
+one SRAM data pin 0.9 ps over its own slew limit stands in the pending list.
+The unit's `signoff run` passes 29 checks, slack (setup +0.037 ns, hold
++0.003 ns), electrical, clocks (port skew 0.369 ns, clock-pin slew 149.6 ps),
+DRC, LVS, antenna and IR among them; its `levels` check is open while the
+partition is, and its verdict reads FAIL only for the port-skew row that the
+pending list held when that run began (a `--only clocks` run without the row
+passes). Flat timing across both levels passes. `signoff run --release` was not
+run, since the partition is open. The levels were built stage by stage through
+the make targets, not as one `make signoff` from a clean checkout
+(`runs/runs.rst`, *Not run yet*).
+
+The partition's timing views carry setup and hold arcs with the 5% derates
+(`flow/check_arcs.tcl`): OpenROAD's view writer sets the derates aside, and the
+unit's sign-off had passed a reset path that flat timing missed by 0.045 ns.
 
 Targets and results
 -------------------
 
 Bench figures are from `signoff run` of both levels; layout figures from the
-partition's run L29 and the unit's run T25 (`runs/runs.rst`), whose sign-off runs
+partition's run L29 and the unit's run T26 (`runs/runs.rst`), whose sign-off runs
 read the flow's final databases. The project's own scripts' figures name the runs
 they were made on.
 
@@ -39,21 +45,21 @@ they were made on.
 | throughput: one 106a symbol, first to last east transfer | at most 2,048 cycles | 2,048 | bench, workload |
 | tone in to precoded tone out | at most 11 cycles | 9 | bench, workload |
 | drop detection to corrected banks in use | at most 4,896 cycles | 2,529 | bench, workload |
-| bench runs, RTL and final netlists | all pass | 11 of 11, and 4 of 4 of the partition bench; gatesim passes at both levels | sign-off, L29 and T25 |
+| bench runs, RTL and final netlists | all pass | 11 of 11, and 4 of 4 of the partition bench; gatesim passes at both levels | sign-off, L29 and T26 |
 | coverage, lines and branches | 90% | unit 99.7% and 99.5%, partition 100% and 100% | sign-off |
 | mutants caught, all modules and control | 26 of 30 and 14 of 20 | unit 26 and 16, partition 27 and 16 | sign-off |
 | partition setup and hold, slow and fast with 5% OCV | at least 0 | +0.103 ns and +0.057 ns | L29 sign-off |
-| unit setup and hold | at least 0 | +0.099 ns and +0.004 ns | T25 sign-off |
-| port skew at the unit | at most 0.5 ns | 0.599 ns (9 of 530 registers) | T25 sign-off |
-| static IR drop at full load, unit and partition | at most 1.2% and 0.4% | 0.271% and 0.103% | T25 and L29 sign-off |
+| unit setup and hold | at least 0 | +0.037 ns and +0.003 ns | T26 sign-off |
+| port skew at the unit | at most 0.5 ns | 0.369 ns (none of 530 registers over) | T26 sign-off |
+| static IR drop at full load, unit and partition | at most 1.2% and 0.4% | 0.271% and 0.103% | T26 and L29 sign-off |
 | total static IR drop at 1.25x full load | at most 2% per rail | VDD 1.041%, VSS 0.576% | `make ir-drop` on L29 and T25 |
 | idle and two-line power | at most 15% and 60% of full load | 13.9% and 59.4% (14.3 and 61.0 of 102.8 mW) | `make power` on L29 and T25 |
-| flat timing across the hierarchy, setup and hold | at least 0 | -0.045 ns and -0.007 ns | `make flat-timing` on L29 and T25 |
+| flat timing across the hierarchy, setup and hold | at least 0 | +0.111 ns and +0.003 ns | `make flat-timing` on L29 and T26 |
 | scan chains flushed, four-state reset check | pass | both pass | `make scan-shift`, `make xsim` on L29 and T25 |
 | DRC and LVS | clean | both clean at both levels | sign-off |
 | partition utilization | 53 +- 2% after placement | 52.1% placed (56.1% routed) | own script, L29 |
-| outline | 2:1, at most 9,020,000 um2 | 4,247.04 x 2,123.52 um | T25 |
-| channels between partitions | at most 30 um | 29.76 um | T25 |
+| outline | 2:1, at most 9,020,000 um2 | 4,247.04 x 2,123.52 um | T25 and T26 |
+| channels between partitions | at most 30 um | 29.76 um | T25 and T26 |
 | memory BIST on the final netlist | passes | passes (gatesim, mbist run) | sign-off |
 
 The placed instance counts are well over the requirements' estimates. The logic
@@ -67,21 +73,15 @@ Open items
 Every miss stands in `signoff/pending` with its figure and reason, the project's
 own scripts' misses under keys that start with `scripts:`. In short:
 
-* Unit port skew: nine west skid registers 0.599 ns from the mean clock arrival
-  against 0.5 (run T25). The ECO takes out delay stages above late port
-  registers, three rounds at most; it came from +0.834 to +0.521 ns and the
-  routes moved it back up.
 * Partition: one SRAM data pin at 0.5961 ns against its own limit of 0.5952 ns
-  (run L29). Every full re-route of the ECO left some pin over a limit; its
+  (run L29). Every full re-route of the ECO, and the patch's (L30), left some
+  pin over a limit; routing only the touched nets did not converge. L29's
   second route was taken, with timing met.
-* Flat timing on L29 and T25: setup -0.045 ns from the reset synchronizer into a
-  partition's SRAM enable, and hold -0.007 ns from `east_ready` at the fast
-  corner; its port reference reads a mean arrival 1.4 ns earlier than the
-  unit's sign-off, not yet traced.
+* The unit's `levels` check is open while the partition is.
 * The kit's density rules are not run: the unit is handed over without metal
   fill, which the chip's fill provides (`doc/integration.rst`).
 * The integration notes' tap currents, mean clock arrivals, `east_ready` hold
-  window and insertion are from earlier runs (named there), not from L29 and T25.
+  window and insertion are from earlier runs (named there), not from L29 and T26.
 
 Documents
 ---------
