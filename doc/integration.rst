@@ -4,8 +4,9 @@ Integration notes
 ``vpu`` goes into the chip as one hard block, with the four hardened ``vpu_line``
 partitions and all twelve SRAMs inside it. ``make views`` writes the views of
 the partition's final run and the unit's final run (see `Hand-off views`_); the
-last runs are L29 and T25, and ``make views`` has not yet been run on them (its
-last run was on L26 and T22). The outline, pins, supply taps and test structure
+last runs are L29 and T26. The partition's views were written on L29, with the
+derated check arcs; the unit's were not written on T26, and ``make views`` as a
+whole last ran on L26 and T22. The outline, pins, supply taps and test structure
 are the same in every run since T16; the figures below that name runs L19 and
 T16 (tap currents, mean clock arrivals, the ``east_ready`` hold window and the
 clock insertion) were not measured again on later runs. What the ports do is specified in *Interface of vpu*.
