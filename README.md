@@ -52,10 +52,10 @@ they were made on.
 | unit setup and hold | at least 0 | +0.037 ns and +0.003 ns | T26 sign-off |
 | port skew at the unit | at most 0.5 ns | 0.369 ns (none of 530 registers over) | T26 sign-off |
 | static IR drop at full load, unit and partition | at most 1.2% and 0.4% | 0.271% and 0.103% | T26 and L29 sign-off |
-| total static IR drop at 1.25x full load | at most 2% per rail | VDD 1.041%, VSS 0.576% | `make ir-drop` on L29 and T25 |
-| idle and two-line power | at most 15% and 60% of full load | 13.9% and 59.4% (14.3 and 61.0 of 102.8 mW) | `make power` on L29 and T25 |
+| total static IR drop at 1.25x full load | at most 2% per rail | VDD 1.040%, VSS 0.553% | `make ir-drop` on L29 and T26 |
+| idle and two-line power | at most 15% and 60% of full load | 13.9% and 59.4% (14.3 and 61.0 of 102.8 mW) | `make power` on L29 and T26 |
 | flat timing across the hierarchy, setup and hold | at least 0 | +0.111 ns and +0.003 ns | `make flat-timing` on L29 and T26 |
-| scan chains flushed, four-state reset check | pass | both pass | `make scan-shift`, `make xsim` on L29 and T25 |
+| scan chains flushed, four-state reset check | pass | both pass | `make scan-shift`, `make xsim` on L29 and T26 |
 | DRC and LVS | clean | both clean at both levels | sign-off |
 | partition utilization | 53 +- 2% after placement | 52.1% placed (56.1% routed) | own script, L29 |
 | outline | 2:1, at most 9,020,000 um2 | 4,247.04 x 2,123.52 um | T25 and T26 |
