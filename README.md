@@ -110,7 +110,7 @@ Use
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: sign-off of function (design, bench, mutants, coverage) at both levels, the partition flow through global placement with its checks, the early timing checks of both levels and the floorplan checks of both placed levels |
-| `make -k signoff` | both levels from a clean checkout to GDS with the ECO, `signoff run` of each, then the project's own scripts (hours; outside CI) |
+| `make -k signoff` | both levels from a clean checkout to GDS with the ECO and the patch, `signoff run` of each, then the project's own scripts (hours; outside CI) |
 | `make line-eco`, `make vpu-eco` | the flow of each level to its final database and GDS |
 | `make views` | the hand-off views of both levels in `build/views` |
 | `make scan-shift`, `make xsim` | scan flush through every chain and the four-state reset check on the final netlists |
