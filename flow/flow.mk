@@ -98,8 +98,8 @@ line-check: line-place
 ECO_SCRIPT = $(PROJECT_ROOT)/flow/eco.tcl
 ECO_SCRIPTS = $(ECO_SCRIPT) $(addprefix $(PROJECT_ROOT)/flow/,eco_procs.tcl extraction.tcl routed_drivers.tcl)
 
-# The patch makes the last repairs on the ECO's chosen route and routes only
-# the nets that they touch (flow/patch.tcl).
+# The patch makes the last repairs on the ECO's chosen route and routes it again
+# in full (flow/patch.tcl).
 PATCH_SCRIPT = $(PROJECT_ROOT)/flow/patch.tcl
 PATCH_SCRIPTS = $(PATCH_SCRIPT) $(addprefix $(PROJECT_ROOT)/flow/,eco_procs.tcl extraction.tcl routed_drivers.tcl)
 

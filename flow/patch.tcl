@@ -2,7 +2,8 @@
 # The last repairs, made on the ECO's chosen route (eco.tcl) with the timing
 # views that the level is signed off with:
 #   - late port registers lose further delay stages (ECO_PORT_SKEW_PORTS),
-#   - drivers of pins over their limits are sized up,
+#   - drivers of pins over their limits, or within PATCH_NEAR_SHARE (default
+#     15%) of them, are sized up,
 #   - setup is repaired where it is under PATCH_SETUP_MARGIN and hold where it
 #     is under PATCH_HOLD_MARGIN, setup with the test controls held
 #     (ECO_FUNCTIONAL_CASE).
@@ -25,6 +26,8 @@ source [file join $here eco_procs.tcl]
 set block [ord::get_db_block]
 set setup_margin [expr {[info exists ::env(PATCH_SETUP_MARGIN)] ? $::env(PATCH_SETUP_MARGIN) : 0.05}]
 set hold_margin [expr {[info exists ::env(PATCH_HOLD_MARGIN)] ? $::env(PATCH_HOLD_MARGIN) : 0.03}]
+set near_share [expr {[info exists ::env(PATCH_NEAR_SHARE)] ? $::env(PATCH_NEAR_SHARE) : 0.15}]
+set rounds [expr {[info exists ::env(PATCH_ROUNDS)] ? $::env(PATCH_ROUNDS) : 1}]
 set spef $::env(RESULTS_DIR)/6_0_patch.spef
 
 # The pins over a slew or capacitance limit, as the timer reports them. The
@@ -68,19 +71,74 @@ read_corner_parasitics $spef
 set_dont_use $::env(DONT_USE_CELLS)
 set before [measure "chosen route"]
 
-# Each cell's master, place and status before the edits
-set cells_before {}
-foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+# Each cell's master, place and status
+proc cell_states {block} {
+    set cells {}
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+    }
+    return $cells
 }
 
-# EDITS
-remove_fillers
+# Only new and changed cells are legalized: unchanged ones are locked around
+# the detailed placement.
+proc legalize_changes {block cells_before} {
+    set locked 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name]} {
+            continue
+        }
+        lassign [dict get $cells_before $name] master x y status
+        if {$master eq [[$inst getMaster] getName] && $status in {PLACED FIRM}} {
+            $inst setPlacementStatus LOCKED
+            incr locked
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus [lindex [dict get $cells_before $name] 3]
+        }
+    }
+    check_placement -verbose
+    set changed_cells 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {![dict exists $cells_before $name] || [lrange [dict get $cells_before $name] 0 2] ne $now} {
+            incr changed_cells
+        }
+    }
+    utl::info FLW 957 "$changed_cells cells added, changed or moved, $locked locked"
+}
 
+# The whole design is routed again and filled, written before the extraction,
+# which drops the router's patches (eco.tcl), then extracted and measured.
+proc route_and_measure {block spef label} {
+    route_again $block
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    orfs_write_db $::env(RESULTS_DIR)/6_0_patch.odb
+    orfs_write_sdc $::env(RESULTS_DIR)/6_0_patch.sdc
+    extract_kit_parasitics $spef
+    read_corner_parasitics $spef
+    return [measure $label]
+}
+
+# FIRST ROUND
+set cells_before [cell_states $block]
+remove_fillers
 if {[info exists ::env(ECO_PORT_SKEW_PORTS)]} {
     size_port_clock_drivers clk_core slow 0.40 $::env(ECO_PORT_SKEW_PORTS) {sg13g2_buf_4 sg13g2_buf_8} 6
 }
-size_signal_drivers 2.507 1.0 sg13g2_buf_8
+# Drivers of pins within PATCH_NEAR_SHARE of their own limits are sized too,
+# since the full route again moves slews and loads: on L29's chosen route
+# _2812_/Y had at least 0.037 pF of its 0.30 pF to spare, and after the route
+# again (run L31) it stood 0.009 pF over.
+size_signal_drivers 2.507 1.0 sg13g2_buf_8 $near_share
 
 # Estimates for the nets that the edits and the repair make, then the
 # extraction over them (see eco.tcl).
@@ -94,53 +152,25 @@ if {[functional_setup_slack] < [sta::time_ui_sta $setup_margin]} {
 if {[sta::worst_slack_cmd min] < [sta::time_ui_sta $hold_margin]} {
     repair_hold $block
 }
+legalize_changes $block $cells_before
+set after [route_and_measure $block $spef "patched route"]
 
-# Only new and changed cells are legalized.
-set locked 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name]} {
-        continue
+# FURTHER ROUNDS
+# Where the route again leaves a pin over a limit, its driver (and those near
+# their limits) is sized on the extracted route and the design routed again,
+# up to PATCH_ROUNDS routes in all. Each round keeps the timing repairs of the
+# first.
+set round 1
+while {[lindex $after 2] > 0 && $round < $rounds} {
+    incr round
+    set cells_before [cell_states $block]
+    remove_fillers
+    if {[size_signal_drivers 2.507 1.0 sg13g2_buf_8 $near_share] == 0} {
+        break
     }
-    lassign [dict get $cells_before $name] master x y status
-    if {$master eq [[$inst getMaster] getName] && $status in {PLACED FIRM}} {
-        $inst setPlacementStatus LOCKED
-        incr locked
-    }
+    legalize_changes $block $cells_before
+    set after [route_and_measure $block $spef "patched route, round $round"]
 }
-detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus [lindex [dict get $cells_before $name] 3]
-    }
-}
-check_placement -verbose
-
-# Cells added, changed or moved
-set changed_cells 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {![dict exists $cells_before $name] || [lrange [dict get $cells_before $name] 0 2] ne $now} {
-        incr changed_cells
-    }
-}
-utl::info FLW 957 "$changed_cells cells added, changed or moved, $locked locked"
-
-# ROUTING
-route_again $block
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-# Written before the extraction, which drops the router's patches (eco.tcl).
-orfs_write_db $::env(RESULTS_DIR)/6_0_patch.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_0_patch.sdc
-
-# AFTER
-extract_kit_parasitics $spef
-read_corner_parasitics $spef
-set after [measure "patched route"]
 
 # RESULT
 # Fewer misses (setup, hold, a pin over its limit) first, then the better worst

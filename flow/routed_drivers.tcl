@@ -108,17 +108,33 @@ proc dont_use_cell {name} {
     return 0
 }
 
-proc size_signal_drivers {slew_limit slew_share buffer} {
+proc size_signal_drivers {slew_limit slew_share buffer {near_share 0.0}} {
     set block [ord::get_db_block]
     # Pins over their own limits: the SRAM inputs' are below the kit's default.
     # A design-wide limit would stand over them for the rest of the session
     # (run L26 kept an SRAM data pin at 0.632 ns against its 0.595), so the
     # share of the default is judged pin by pin below, and no limit is set.
-    with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
+    # With a near_share, a pin whose slack is under that share of its own limit
+    # counts as well: a full route again moves a slew or a load by about as much
+    # as a driver's sizing gains (run L30 met an SRAM pin 0.9 ps over and put
+    # another driver 0.3% over its capacitance limit).
+    if {$near_share > 0.0} {
+        with_output_to_variable report { report_check_types -max_slew -max_capacitance -max_count 100000 -digits 5 }
+    } else {
+        with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
+    }
     set pins {}
     set ports {}
+    set near_limit 0
     foreach line [split $report "\n"] {
-        if {![string match "*(VIOLATED)*" $line]} {
+        if {$near_share > 0.0 && [regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> name limit value slack]} {
+            if {$slack >= $near_share * $limit} {
+                continue
+            }
+            if {$slack >= 0.0} {
+                incr near_limit
+            }
+        } elseif {![string match "*(VIOLATED)*" $line]} {
             continue
         }
         set pin [get_pins -quiet [lindex $line 0]]
@@ -131,8 +147,11 @@ proc size_signal_drivers {slew_limit slew_share buffer} {
             error "unparsed line in the check report: $line"
         }
     }
-    set over_limit [expr {[llength $pins] + [llength $ports]}]
+    set over_limit [expr {[llength $pins] + [llength $ports] - $near_limit}]
     set ::routed_pins_over_limit $over_limit
+    if {$near_share > 0.0} {
+        utl::info FLW 964 [format "%d pins within %.0f%% of their own slew or capacitance limits" $near_limit [expr {100.0 * $near_share}]]
+    }
     set threshold [expr {$slew_limit * $slew_share}]
     set near 0
     foreach pin [get_pins -hierarchical -filter "direction == input"] {

@@ -42,3 +42,10 @@ export MAX_ROUTING_LAYER = Metal5
 # and the main logic, and with 65% of Metal2 kept free they overflowed by 552
 # (run L14).
 export ROUTING_ADJUSTMENTS = Metal2 0.45 Metal3 0.45 Metal4 0.1 Metal5 0.15
+
+# PATCH
+# Each full route again moves the loads of the long nets between the SRAM banks
+# by up to a fifth (runs L30 and L31), so the patch sizes the drivers of pins
+# over or near their limits and routes again, up to three routes (about 13
+# minutes each).
+export PATCH_ROUNDS = 3
