@@ -18,15 +18,15 @@ vpu,wire_length_um,3.08789e+06
 vpu_line,bench_drop_to_swap_cycles,2529
 vpu_line,bench_symbol_cycles,2048
 vpu_line,bench_tone_latency_cycles,9
-vpu_line,cell_area_um2,423637
+vpu_line,cell_area_um2,424156
 vpu_line,core_area_um2,1.08852e+06
 vpu_line,die_area_um2,1.11436e+06
 vpu_line,excepted_endpoints,0
 vpu_line,exceptions,4
-vpu_line,hold_slack_ns,0.05682
+vpu_line,hold_slack_ns,0.039507
 vpu_line,period_ns,8.51
-vpu_line,power_mw,16.7886
-vpu_line,setup_slack_ns,0.103098
+vpu_line,power_mw,16.7851
+vpu_line,setup_slack_ns,0.109321
 vpu_line,synth_cells,24397
 vpu_line,timed_endpoints,16497
-vpu_line,wire_length_um,1.24995e+06
+vpu_line,wire_length_um,1.25079e+06
