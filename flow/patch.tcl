@@ -146,6 +146,10 @@ estimate_parasitics -placement
 read_corner_parasitics $spef
 set ::env(SETUP_SLACK_MARGIN) $setup_margin
 set ::env(HOLD_SLACK_MARGIN) $hold_margin
+# No pin swaps: on T25's chosen route a swap after the port-skew edits stopped
+# OpenROAD with a segmentation fault in the global router's dirty-net update
+# (GlobalRouter::addDirtyNet under SwapPinsMove).
+set ::env(SKIP_PIN_SWAP) 1
 if {[functional_setup_slack] < [sta::time_ui_sta $setup_margin]} {
     repair_setup
 }
