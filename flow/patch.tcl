@@ -112,6 +112,7 @@ proc legalize_changes {block cells_before} {
         }
     }
     utl::info FLW 957 "$changed_cells cells added, changed or moved, $locked locked"
+    return $changed_cells
 }
 
 # The whole design is routed again and filled, written before the extraction,
@@ -156,8 +157,15 @@ if {[functional_setup_slack] < [sta::time_ui_sta $setup_margin]} {
 if {[sta::worst_slack_cmd min] < [sta::time_ui_sta $hold_margin]} {
     repair_hold $block
 }
-legalize_changes $block $cells_before
-set after [route_and_measure $block $spef "patched route"]
+# With no cell changed there is nothing to route again (a route of the unit
+# takes about an hour), and the chosen route stands.
+set routed [expr {[legalize_changes $block $cells_before] > 0}]
+if {$routed} {
+    set after [route_and_measure $block $spef "patched route"]
+} else {
+    utl::info FLW 955 "no cell changed: the chosen route is not routed again"
+    set after $before
+}
 
 # FURTHER ROUNDS
 # Where the route again leaves a pin over a limit, its driver (and those near
@@ -165,7 +173,7 @@ set after [route_and_measure $block $spef "patched route"]
 # up to PATCH_ROUNDS routes in all. Each round keeps the timing repairs of the
 # first.
 set round 1
-while {[lindex $after 2] > 0 && $round < $rounds} {
+while {$routed && [lindex $after 2] > 0 && $round < $rounds} {
     incr round
     set cells_before [cell_states $block]
     remove_fillers
@@ -187,8 +195,8 @@ proc worst {figures} {
     lassign $figures setup hold
     expr {min($setup, $hold)}
 }
-if {[misses $after] < [misses $before]
-    || ([misses $after] == [misses $before] && [worst $after] >= [worst $before])} {
+if {$routed && ([misses $after] < [misses $before]
+    || ([misses $after] == [misses $before] && [worst $after] >= [worst $before]))} {
     set chosen 6_0_patch
 } else {
     set chosen 6_0_eco_final

@@ -150,7 +150,7 @@ proc size_signal_drivers {slew_limit slew_share buffer {near_share 0.0}} {
     set over_limit [expr {[llength $pins] + [llength $ports] - $near_limit}]
     set ::routed_pins_over_limit $over_limit
     if {$near_share > 0.0} {
-        utl::info FLW 964 [format "%d pins within %.0f%% of their own slew or capacitance limits" $near_limit [expr {100.0 * $near_share}]]
+        utl::info FLW 954 [format "%d pins within %.0f%% of their own slew or capacitance limits" $near_limit [expr {100.0 * $near_share}]]
     }
     set threshold [expr {$slew_limit * $slew_share}]
     set near 0

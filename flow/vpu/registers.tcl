@@ -64,24 +64,34 @@ foreach line [$block getInsts] {
 puts "Gate-enable registers and gates beside the partitions' pins: $placed"
 
 # REGIONS BY DATA FLOW
-# The receive tap, the detectors, the TAP, the MBIST controller and the reset
-# synchronizer form one region at the middle of the south band, beside their
-# pins. Left free, the top's cells spread over the whole 4.2 mm band at about 10%
+# The receive tap, the detectors, the TAP and the MBIST controller form one
+# region at the middle of the south band, beside their pins. Left free, the top's cells spread over the whole 4.2 mm band at about 10%
 # utilization, and the control nets grew long (run T13). A second region for the
 # sequencer, the decoder and the TAP link at the middle of the north band
 # overflowed global routing at its west edge, where the tone, row and copy buses
 # pass between the staging SRAMs (run T18). Other cells may stand inside the
 # region.
+# The reset synchronizer stands at the centre of the north band, between the
+# partitions' reset pins, and not beside its own pin: from the south band its
+# output took 1.85 ns across the die to the partitions, and with the derated
+# views every route of run T27 missed setup there (down to -0.264 ns into
+# u_line1's rst_n). Its input is asynchronous, bounded to one period.
 set sram_south [$core yMax]
+set sram_north [$core yMin]
+set line_south [$core yMax]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $sram_master_name} {
         set sram_south [expr {min($sram_south, [[$inst getBBox] yMin])}]
+        set sram_north [expr {max($sram_north, [[$inst getBBox] yMax])}]
+    } elseif {[[$inst getMaster] isBlock]} {
+        set line_south [expr {min($line_south, [[$inst getBBox] yMin])}]
     }
 }
 set centre [expr {([$core xMin] + [$core xMax]) / 2}]
 set margin_dbu [expr {round(20.0 * $dbu)}]
 set regions [dict create \
-    south [list 700.0 [$core yMin] [expr {$sram_south - $margin_dbu}] {u_rx u_tap u_mbist u_rst_sync}]]
+    south [list 700.0 [$core yMin] [expr {$sram_south - $margin_dbu}] {u_rx u_tap u_mbist}] \
+    reset [list 60.0 [expr {$sram_north + $margin_dbu}] [expr {$line_south - $margin_dbu}] {u_rst_sync}]]
 dict for {name spec} $regions {
     lassign $spec half_width bottom top prefixes
     set half [expr {round($half_width * $dbu)}]
