@@ -11,22 +11,21 @@ within two symbols. The unit (`vpu`) holds four copies of one hardened partition
 
 ![routed unit](runs/img/vpu_final.png)
 
-The routed unit (run T26), with the partitions as their abstracts along the north
+The routed unit (run T26, on L29's partition), with the partitions as their abstracts along the north
 edge; the picture is made by `flow/image.py` from the final DEF.
 
 The design is **not signed off**, and release 1.0 has not been made. The
-partition is run L29 and the unit run T26, a patch on T25's routed database
-(`runs/runs.rst`). The partition's `signoff run` is OPEN: 28 checks pass, and
-one SRAM data pin 0.9 ps over its own slew limit stands in the pending list.
-The unit's `signoff run` passes 29 checks, slack (setup +0.037 ns, hold
-+0.003 ns), electrical, clocks (port skew 0.369 ns, clock-pin slew 149.6 ps),
-DRC, LVS, antenna and IR among them; its `levels` check is open while the
-partition is, and its verdict reads FAIL only for the port-skew row that the
-pending list held when that run began (a `--only clocks` run without the row
-passes). Flat timing across both levels passes. `signoff run --release` was not
-run, since the partition is open. The levels were built stage by stage through
-the make targets, not as one `make signoff` from a clean checkout
-(`runs/runs.rst`, *Not run yet*).
+partition is signed off: run L31 (the patch on L29's chosen route, in two
+routes) gives SIGNOFF PASS, 28 checks, from a clean checkout with an empty
+build folder, whose netlist and DEF equal L31's (`runs/runs.rst`, *L31 from a
+clean checkout*). The unit is not: T27, its flow on L31's views, missed setup
+by 0.264 ns on every ECO route, from the reset synchronizer in the south band
+to the partitions' `rst_n`. The synchronizer now stands at the centre of the
+north band, and the unit's run on that floorplan (T28) has not finished. The
+unit's last signed-off run, T26, was built on L29's views: it passed 29 checks
+(setup +0.037 ns, hold +0.003 ns, port skew 0.369 ns, clock-pin slew 149.6 ps,
+electrical, DRC, LVS, antenna and IR), but it is not the flow's result on the
+signed-off partition. `signoff run --release` was not run.
 
 The partition's timing views carry setup and hold arcs with the 5% derates
 (`flow/check_arcs.tcl`): OpenROAD's view writer sets the derates aside, and the
@@ -36,9 +35,9 @@ Targets and results
 -------------------
 
 Bench figures are from `signoff run` of both levels; layout figures from the
-partition's run L29 and the unit's run T26 (`runs/runs.rst`), whose sign-off runs
-read the flow's final databases. The project's own scripts' figures name the runs
-they were made on.
+partition's run L31 and the unit's run T26 on L29 (`runs/runs.rst`), whose
+sign-off runs read the flow's final databases. The project's own scripts'
+figures name the runs they were made on; they were not run again on L31.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -48,10 +47,10 @@ they were made on.
 | bench runs, RTL and final netlists | all pass | 11 of 11, and 4 of 4 of the partition bench; gatesim passes at both levels | sign-off, L29 and T26 |
 | coverage, lines and branches | 90% | unit 99.7% and 99.5%, partition 100% and 100% | sign-off |
 | mutants caught, all modules and control | 26 of 30 and 14 of 20 | unit 26 and 16, partition 27 and 16 | sign-off |
-| partition setup and hold, slow and fast with 5% OCV | at least 0 | +0.103 ns and +0.057 ns | L29 sign-off |
-| unit setup and hold | at least 0 | +0.037 ns and +0.003 ns | T26 sign-off |
+| partition setup and hold, slow and fast with 5% OCV | at least 0 | +0.109 ns and +0.040 ns | L31 sign-off |
+| unit setup and hold | at least 0 | +0.037 ns and +0.003 ns on L29 (T27 on L31: -0.264 ns at the flow's check) | T26 sign-off |
 | port skew at the unit | at most 0.5 ns | 0.369 ns (none of 530 registers over) | T26 sign-off |
-| static IR drop at full load, unit and partition | at most 1.2% and 0.4% | 0.271% and 0.103% | T26 and L29 sign-off |
+| static IR drop at full load, unit and partition | at most 1.2% and 0.4% | 0.271% and 0.103% | T26 and L31 sign-off |
 | total static IR drop at 1.25x full load | at most 2% per rail | VDD 1.040%, VSS 0.553% | `make ir-drop` on L29 and T26 |
 | idle and two-line power | at most 15% and 60% of full load | 13.9% and 59.4% (14.3 and 61.0 of 102.8 mW) | `make power` on L29 and T26 |
 | flat timing across the hierarchy, setup and hold | at least 0 | +0.111 ns and +0.003 ns | `make flat-timing` on L29 and T26 |
@@ -73,15 +72,21 @@ Open items
 Every miss stands in `signoff/pending` with its figure and reason, the project's
 own scripts' misses under keys that start with `scripts:`. In short:
 
-* Partition: one SRAM data pin at 0.5961 ns against its own limit of 0.5952 ns
-  (run L29). Every full re-route of the ECO, and the patch's (L30), left some
-  pin over a limit; routing only the touched nets did not converge. L29's
-  second route was taken, with timing met.
-* The unit's `levels` check is open while the partition is.
+* Unit: setup on the reset synchronizer's path into the partitions' `rst_n`
+  (T27, -0.264 ns at the flow's check). The synchronizer's region is now at the
+  centre of the north band; T28 has not finished.
+* The unit's tree clocks its own registers about 0.4 ns after the partitions'
+  (the partition view's clock insertion at the slow corner is 1.48 to 2.87 ns
+  after its pin, the unit's register mean 4.84 ns against 1.64 ns at the
+  partitions' pins). The specification's port budgets count from the unit's
+  mean, so each input of a partition has that much less than its budget, and
+  the reset's check arc of 2.673 ns leaves a register at the unit's mean
+  2.38 ns where the budget gives 3.0. Not yet traced to the trunk's delay
+  stages.
 * The kit's density rules are not run: the unit is handed over without metal
   fill, which the chip's fill provides (`doc/integration.rst`).
 * The integration notes' tap currents, mean clock arrivals, `east_ready` hold
-  window and insertion are from earlier runs (named there), not from L29 and T26.
+  window and insertion are from earlier runs (named there), not from L31.
 
 Documents
 ---------
