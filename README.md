@@ -21,7 +21,9 @@ build folder, whose netlist and DEF equal L31's (`runs/runs.rst`, *L31 from a
 clean checkout*). The unit is not: T27, its flow on L31's views, missed setup
 by 0.264 ns on every ECO route, from the reset synchronizer in the south band
 to the partitions' `rst_n`. The synchronizer now stands at the centre of the
-north band, and the unit's run on that floorplan (T28) has not finished. The
+north band; the unit's run on that floorplan (T28) shortened the path's wire
+by 0.9 ns, but its clock tree came out a nanosecond later and it was stopped
+after the ECO's first route. The
 unit's last signed-off run, T26, was built on L29's views: it passed 29 checks
 (setup +0.037 ns, hold +0.003 ns, port skew 0.369 ns, clock-pin slew 149.6 ps,
 electrical, DRC, LVS, antenna and IR), but it is not the flow's result on the
@@ -73,12 +75,15 @@ Every miss stands in `signoff/pending` with its figure and reason, the project's
 own scripts' misses under keys that start with `scripts:`. In short:
 
 * Unit: setup on the reset synchronizer's path into the partitions' `rst_n`
-  (T27, -0.264 ns at the flow's check). The synchronizer's region is now at the
-  centre of the north band; T28 has not finished.
-* The unit's tree clocks its own registers about 0.4 ns after the partitions'
+  (T27, -0.264 ns at the flow's check). With the synchronizer at the centre of
+  the north band (T28) the path's wire took 0.9 ns less, but the tree builder
+  put the unit's registers a further 0.5 ns after the partitions', the reset
+  path stayed 0.02 ns short, an SRAM read missed by 0.322 ns and 76 port
+  registers came more than 0.4 ns early. T28 was stopped after its first route.
+* The unit's tree clocks its own registers 0.3 to 1.0 ns after the partitions'
   (the partition view's clock insertion at the slow corner is 1.48 to 2.87 ns
-  after its pin, the unit's register mean 4.84 ns against 1.64 ns at the
-  partitions' pins). The specification's port budgets count from the unit's
+  after its pin; the unit's register mean was 4.84 ns against 1.64 ns at the
+  partitions' pins in T27, and 5.87 against 2.17 ns in T28). The specification's port budgets count from the unit's
   mean, so each input of a partition has that much less than its budget, and
   the reset's check arc of 2.673 ns leaves a register at the unit's mean
   2.38 ns where the budget gives 3.0. Not yet traced to the trunk's delay
