@@ -80,14 +80,12 @@ own scripts' misses under keys that start with `scripts:`. In short:
   put the unit's registers a further 0.5 ns after the partitions', the reset
   path stayed 0.02 ns short, an SRAM read missed by 0.322 ns and 76 port
   registers came more than 0.4 ns early. T28 was stopped after its first route.
-* The unit's tree clocks its own registers 0.3 to 1.0 ns after the partitions'
-  (the partition view's clock insertion at the slow corner is 1.48 to 2.87 ns
-  after its pin; the unit's register mean was 4.84 ns against 1.64 ns at the
-  partitions' pins in T27, and 5.87 against 2.17 ns in T28). The specification's port budgets count from the unit's
-  mean, so each input of a partition has that much less than its budget, and
-  the reset's check arc of 2.673 ns leaves a register at the unit's mean
-  2.38 ns where the budget gives 3.0. Not yet traced to the trunk's delay
-  stages.
+* The unit's tree clocks its own registers after the partitions' budget
+  reference (a register 2.475 ns after a partition's clock pin at the slow
+  corner, L31): the unit's register mean came 0.73 ns after it in T27 and
+  1.22 ns in T28, and each partition input loses that much of its budget. A
+  trial that took delay stages out of the chain at the clock root moved only a
+  fifth of the unit's registers (T29 trial, `runs/runs.rst`).
 * The kit's density rules are not run: the unit is handed over without metal
   fill, which the chip's fill provides (`doc/integration.rst`).
 * The integration notes' tap currents, mean clock arrivals, `east_ready` hold
