@@ -9,6 +9,17 @@ TOP_ORFS = $(ORFS) WORK_HOME=$(FLOW_BUILD)/vpu DESIGN_CONFIG=$(PROJECT_ROOT)/flo
 TOP_RESULTS = $(FLOW_BUILD)/vpu/results/ihp-sg13g2/vpu/base
 VIEW_CORNERS = slow typ fast
 
+# CONTENT KEYS
+# The project's own stages (the hooks' restart at the floorplan, the ECO and the
+# patch) depend on a key of their scripts' content (flow/content_key.sh), which
+# is rewritten only when that content changes. The flow's stages from synthesis
+# on follow the flow's own rules, by date, on the RTL and the constraints.
+# The key's rule runs under make -n as well, so that a dry run shows what a run
+# would redo.
+CONTENT_KEY = $(PROJECT_ROOT)/flow/content_key.sh $(PROJECT_ROOT)
+.PHONY: content-keys
+content-keys:
+
 # SRAM VIEWS
 # The kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF, where its
 # own tables reach 0.064 pF, and the resizer stops on it (RSZ-0169). The flow reads
@@ -53,7 +64,10 @@ line-gp: line-floorplan
 SHARED_HOOKS = $(addprefix $(PROJECT_ROOT)/flow/,tracks.tcl fastroute.tcl stitch.tcl)
 LINE_HOOKS = $(wildcard $(PROJECT_ROOT)/flow/vpu_line/*.tcl) $(SHARED_HOOKS)
 
-$(LINE_RESULTS)/hooks.stamp: $(LINE_HOOKS)
+$(LINE_RESULTS)/hooks.key: content-keys
+	+@$(CONTENT_KEY) $@ $(LINE_HOOKS)
+
+$(LINE_RESULTS)/hooks.stamp: $(LINE_RESULTS)/hooks.key
 	mkdir -p $(LINE_RESULTS)
 	rm -f $(LINE_RESULTS)/2_1_floorplan.odb
 	touch $@
@@ -93,8 +107,8 @@ line-check: line-place
 
 # ECO
 # A scripted repair on the routed database, after which the flow's final report
-# and GDS steps run again. It is redone when the routed database or the script is
-# newer than its stamp.
+# and GDS steps run again. It is redone when the routed database is newer than
+# its stamp or the scripts' content changes.
 ECO_SCRIPT = $(PROJECT_ROOT)/flow/eco.tcl
 ECO_SCRIPTS = $(ECO_SCRIPT) $(addprefix $(PROJECT_ROOT)/flow/,eco_procs.tcl extraction.tcl routed_drivers.tcl)
 
@@ -121,11 +135,17 @@ ECO_MARGINS = SETUP_SLACK_MARGIN=0.15 SLEW_MARGIN=20 CAP_MARGIN=20 MATCH_CELL_FO
 # sign-off run of the partition that the top's checks look for.
 line-eco: line-route $(LINE_RESULTS)/patch.stamp
 
-$(LINE_RESULTS)/eco.stamp: $(LINE_RESULTS)/5_route.odb $(ECO_SCRIPTS)
+$(LINE_RESULTS)/eco.key: content-keys
+	+@$(CONTENT_KEY) $@ $(ECO_SCRIPTS)
+
+$(LINE_RESULTS)/patch.key: content-keys
+	+@$(CONTENT_KEY) $@ $(PATCH_SCRIPTS)
+
+$(LINE_RESULTS)/eco.stamp: $(LINE_RESULTS)/5_route.odb $(LINE_RESULTS)/eco.key
 	$(LINE_ORFS) NUM_CORES=$(ROUTE_CORES) $(ECO_MARGINS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco
 	touch $@
 
-$(LINE_RESULTS)/patch.stamp: $(LINE_RESULTS)/eco.stamp $(PATCH_SCRIPTS)
+$(LINE_RESULTS)/patch.stamp: $(LINE_RESULTS)/eco.stamp $(LINE_RESULTS)/patch.key
 	$(LINE_ORFS) NUM_CORES=$(ROUTE_CORES) $(ECO_MARGINS) run RUN_SCRIPT=$(PATCH_SCRIPT) RUN_LOG_NAME_STEM=6_0_patch
 	$(LINE_ORFS) NUM_CORES=$(ROUTE_CORES) do-6_report do-gds
 	touch $@
@@ -161,7 +181,10 @@ line-image: line-place
 TOP_HOOKS = $(wildcard $(PROJECT_ROOT)/flow/vpu/*.tcl) $(SHARED_HOOKS) \
             $(addprefix $(PROJECT_ROOT)/flow/,delay_chains.tcl balance_registers.tcl sram_clock.tcl split_gates.tcl pre_cts.tcl repair_after_tree.tcl)
 
-$(TOP_RESULTS)/hooks.stamp: $(TOP_HOOKS)
+$(TOP_RESULTS)/hooks.key: content-keys
+	+@$(CONTENT_KEY) $@ $(TOP_HOOKS)
+
+$(TOP_RESULTS)/hooks.stamp: $(TOP_RESULTS)/hooks.key
 	mkdir -p $(TOP_RESULTS)
 	rm -f $(TOP_RESULTS)/2_1_floorplan.odb
 	touch $@
@@ -203,13 +226,19 @@ vpu-check-final: vpu-eco vpu-check
 
 vpu-eco: vpu-route $(TOP_RESULTS)/patch.stamp
 
-$(TOP_RESULTS)/eco.stamp: $(TOP_RESULTS)/5_route.odb $(ECO_SCRIPTS)
+$(TOP_RESULTS)/eco.key: content-keys
+	+@$(CONTENT_KEY) $@ $(ECO_SCRIPTS)
+
+$(TOP_RESULTS)/patch.key: content-keys
+	+@$(CONTENT_KEY) $@ $(PATCH_SCRIPTS)
+
+$(TOP_RESULTS)/eco.stamp: $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/eco.key
 	$(TOP_ORFS) NUM_CORES=$(ROUTE_CORES) $(ECO_MARGINS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco
 	touch $@
 
 # The patch at the top reads the partition's views, which it times the
 # partition by.
-$(TOP_RESULTS)/patch.stamp: $(TOP_RESULTS)/eco.stamp $(PATCH_SCRIPTS) $(foreach corner,$(VIEW_CORNERS),$(LINE_RESULTS)/vpu_line_$(corner).lib)
+$(TOP_RESULTS)/patch.stamp: $(TOP_RESULTS)/eco.stamp $(TOP_RESULTS)/patch.key $(foreach corner,$(VIEW_CORNERS),$(LINE_RESULTS)/vpu_line_$(corner).lib)
 	$(TOP_ORFS) NUM_CORES=$(ROUTE_CORES) $(ECO_MARGINS) run RUN_SCRIPT=$(PATCH_SCRIPT) RUN_LOG_NAME_STEM=6_0_patch
 	$(TOP_ORFS) NUM_CORES=$(ROUTE_CORES) do-6_report do-gds
 	touch $@
