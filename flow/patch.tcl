@@ -234,9 +234,156 @@ proc delay_early_gates {clock corner limit cell {rounds 8}} {
     return $added
 }
 
+# REGISTERS ON BRANCH NETS
+# The tree builder hangs a few registers on a branch net of the tree, one that
+# drives several buffers of the next level: on T31 u_stage.read_pending[2] was
+# the one register on a sg13g2_buf_16 net that drove six more buffers across the
+# ungated tree, and its clock pin, at the end of that net's longest wire, stood
+# at 154 ps against 150 ps at typical. Where PATCH_BRANCH_BUFFERS is set, a
+# register on a clock net with at least that many buffer loads moves to the
+# nearest of those buffers that drives registers itself (a leaf), next to the
+# registers of its own level, if that leaf lies at less than half the distance
+# of the branch net's driver: the move adds the leaf's delay, and shortens the
+# register's clock wire by half at least. A first trial without that rule
+# moved two receive-tap registers 110 um from their driver onto a leaf 216 um
+# away.
+proc drives_registers {net} {
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock]
+            && ![string match *lgcp* [$master getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc move_branch_registers {block min_buffers} {
+    set moved 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set buffers 0
+        set leaves {}
+        set registers {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[string match sg13g2_buf* [$master getName]]} {
+                incr buffers
+                set out [[$inst findITerm X] getNet]
+                if {$out ne "NULL" && [drives_registers $out]} {
+                    lappend leaves $inst
+                }
+            } elseif {[$master isSequential] && ![$master isBlock] && ![string match *lgcp* [$master getName]]} {
+                lappend registers $iterm
+            }
+        }
+        if {$buffers < $min_buffers || ![llength $leaves] || ![llength $registers]} {
+            continue
+        }
+        set driver [[$net getFirstOutput] getInst]
+        lassign [$driver getLocation] dx dy
+        foreach iterm $registers {
+            lassign [[$iterm getInst] getLocation] x y
+            set reach [expr {abs($dx - $x) + abs($dy - $y)}]
+            set nearest ""
+            foreach leaf $leaves {
+                lassign [$leaf getLocation] lx ly
+                set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+                if {$nearest eq "" || $distance < $best} {
+                    set nearest $leaf
+                    set best $distance
+                }
+            }
+            set leaf_net [[$nearest findITerm X] getNet]
+            set unit [expr {double([$block getDbUnitsPerMicron])}]
+            if {2 * $best >= $reach} {
+                utl::info FLW 984 [format "%s/%s stays on branch net %s, %.1f um from its driver, the nearest leaf %s %.1f um" \
+                    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] [expr {$reach / $unit}] \
+                    [$nearest getName] [expr {$best / $unit}]]
+                continue
+            }
+            $iterm disconnect
+            $iterm connect $leaf_net
+            utl::info FLW 978 [format "%s/%s moves from branch net %s (%d buffers, driver %.1f um away) to leaf net %s, %.1f um away" \
+                [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] $buffers [expr {$reach / $unit}] \
+                [$leaf_net getName] [expr {$best / $unit}]]
+            incr moved
+        }
+    }
+    utl::info FLW 979 "$moved registers moved from branch nets with at least $min_buffers buffer loads to leaf nets at under half their driver's distance"
+    return $moved
+}
+
+# SCAN INPUTS SHORT OF HOLD
+# A scan input's path is a register output on the next register's SCD pin, with
+# nothing between, and a full route moves it as much as the clock wires move: on
+# T31 the hold repair left u_east.east_data[22]/SCD above its 0.03 ns margin at
+# the patch's check, and the route after it took 0.048 ns back (-0.008 ns at
+# sign-off). Its setup has the whole period in func and mbist and 40 ns in shift,
+# where the path is used. Where PATCH_SCAN_HOLD_MARGIN is set, each SCD pin
+# whose hold slack is under it gets a hold cell of the given kind on its own
+# input, so that no other load of the net is delayed; the cells are placed at
+# the register and legalized with the other changes.
+proc delay_short_scan_inputs {block margin cell} {
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} {
+        error "no cell $cell"
+    }
+    set short {}
+    set pins [get_pins -hierarchical */SCD]
+    if {![llength $pins]} {
+        error "no SCD pins"
+    }
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        # in the timer's user unit, ns; an unconstrained pin reads INF
+        set slack [get_property $pin slack_min]
+        if {![string is double -strict $slack]} {
+            continue
+        }
+        if {$slack < $margin} {
+            lappend short [list $iterm $slack]
+        }
+    }
+    set added 0
+    foreach entry $short {
+        lassign $entry iterm slack
+        set inst [$iterm getInst]
+        set name "scan_hold_$added"
+        set buffer [odb::dbInst_create $block $master $name]
+        $buffer setLocation {*}[$inst getLocation]
+        $buffer setPlacementStatus PLACED
+        $buffer setSourceType TIMING
+        set out [odb::dbNet_create $block "${name}_net"]
+        [$buffer findITerm A] connect [$iterm getNet]
+        [$buffer findITerm X] connect $out
+        $iterm disconnect
+        $iterm connect $out
+        utl::info FLW 980 [format "%s (%s) on %s/SCD, hold slack %.3f ns" $name $cell [$inst getName] $slack]
+        incr added
+    }
+    utl::info FLW 982 "$added scan inputs under $margin ns of hold slack take a hold cell"
+    if {$added} {
+        global_connect
+    }
+    return $added
+}
+
 # FIRST ROUND
 set cells_before [cell_states $block]
 remove_fillers
+if {[info exists ::env(PATCH_BRANCH_BUFFERS)]} {
+    move_branch_registers $block $::env(PATCH_BRANCH_BUFFERS)
+}
 if {[info exists ::env(ECO_PORT_SKEW_PORTS)]} {
     size_port_clock_drivers clk_core slow 0.40 $::env(ECO_PORT_SKEW_PORTS) {sg13g2_buf_4 sg13g2_buf_8} 6
     # early ones gain a stage (routed_drivers.tcl)
@@ -261,6 +408,11 @@ set ::env(HOLD_SLACK_MARGIN) $hold_margin
 # OpenROAD with a segmentation fault in the global router's dirty-net update
 # (GlobalRouter::addDirtyNet under SwapPinsMove).
 set ::env(SKIP_PIN_SWAP) 1
+if {[info exists ::env(PATCH_SCAN_HOLD_MARGIN)]
+    && [delay_short_scan_inputs $block $::env(PATCH_SCAN_HOLD_MARGIN) $::env(PATCH_SCAN_HOLD_CELL)] > 0} {
+    estimate_parasitics -placement
+    read_corner_parasitics $spef
+}
 if {[functional_setup_slack] < [sta::time_ui_sta $setup_margin]} {
     repair_setup
 }
@@ -268,35 +420,60 @@ if {[sta::worst_slack_cmd min] < [sta::time_ui_sta $hold_margin]} {
     repair_hold $block
 }
 # With no cell changed there is nothing to route again (a route of the unit
-# takes about an hour), and the chosen route stands.
+# takes about an hour), and the chosen route stands. Each patched route is
+# kept as 6_0_patch_<round>.odb.
+proc keep_round {round} {
+    foreach kind {odb sdc} {
+        file copy -force $::env(RESULTS_DIR)/6_0_patch.$kind $::env(RESULTS_DIR)/6_0_patch_$round.$kind
+    }
+}
+set results [list 6_0_eco_final $before]
 set routed [expr {[legalize_changes $block $cells_before] > 0}]
 if {$routed} {
     set after [route_and_measure $block $spef "patched route"]
+    keep_round 1
+    lappend results 6_0_patch_1 $after
 } else {
     utl::info FLW 955 "no cell changed: the chosen route is not routed again"
     set after $before
 }
 
 # FURTHER ROUNDS
-# Where the route again leaves a pin over a limit, its driver (and those near
-# their limits) is sized on the extracted route and the design routed again,
-# up to PATCH_ROUNDS routes in all. Each round keeps the timing repairs of the
-# first.
+# Where the route again leaves a pin over a limit or a hold miss, the patch
+# repairs it on the extracted route and routes the design again, up to
+# PATCH_ROUNDS routes in all: drivers of pins over (or near) their limits are
+# sized, and for a hold miss the scan inputs under their margin take hold cells
+# and hold is repaired under PATCH_HOLD_MARGIN. Each round keeps the repairs of
+# the rounds before it.
 set round 1
-while {$routed && [lindex $after 2] > 0 && $round < $rounds} {
+while {$routed && ([lindex $after 2] > 0 || [lindex $after 1] < 0.0) && $round < $rounds} {
     incr round
     set cells_before [cell_states $block]
     remove_fillers
-    if {[size_signal_drivers 2.507 1.0 sg13g2_buf_8 $near_share] == 0} {
+    size_signal_drivers 2.507 1.0 sg13g2_buf_8 $near_share
+    if {[lindex $after 1] < 0.0} {
+        if {[info exists ::env(PATCH_SCAN_HOLD_MARGIN)]} {
+            delay_short_scan_inputs $block $::env(PATCH_SCAN_HOLD_MARGIN) $::env(PATCH_SCAN_HOLD_CELL)
+        }
+        estimate_parasitics -placement
+        read_corner_parasitics $spef
+        if {[sta::worst_slack_cmd min] < [sta::time_ui_sta $hold_margin]} {
+            repair_hold $block
+        }
+    }
+    if {[legalize_changes $block $cells_before] == 0} {
+        utl::info FLW 983 "round $round: no cell changed, no route again"
         break
     }
-    legalize_changes $block $cells_before
     set after [route_and_measure $block $spef "patched route, round $round"]
+    keep_round $round
+    lappend results 6_0_patch_$round $after
 }
 
 # RESULT
 # Fewer misses (setup, hold, a pin over its limit) first, then the better worst
-# slack.
+# slack; on a tie the later route stands, as the patched route did against the
+# chosen one before there were rounds.
 proc misses {figures} {
     lassign $figures setup hold over
     expr {($setup < 0.0 ? 1 : 0) + ($hold < 0.0 ? 1 : 0) + ($over > 0 ? 1 : 0)}
@@ -305,12 +482,14 @@ proc worst {figures} {
     lassign $figures setup hold
     expr {min($setup, $hold)}
 }
-if {$routed && ([misses $after] < [misses $before]
-    || ([misses $after] == [misses $before] && [worst $after] >= [worst $before]))} {
-    set chosen 6_0_patch
-} else {
-    set chosen 6_0_eco_final
+set chosen ""
+foreach {name figures} $results {
+    if {$chosen eq "" || [misses $figures] < [misses $best]
+        || ([misses $figures] == [misses $best] && [worst $figures] >= [worst $best])} {
+        set chosen $name
+        set best $figures
+    }
 }
-utl::info FLW 956 "[expr {$chosen eq "6_0_patch" ? "patched route" : "chosen route of the ECO, unpatched"}] becomes 6_1_fill.odb"
+utl::info FLW 956 "[expr {$chosen eq "6_0_eco_final" ? "chosen route of the ECO, unpatched" : "patched route $chosen"}] becomes 6_1_fill.odb"
 file copy -force $::env(RESULTS_DIR)/$chosen.odb $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/$chosen.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -92,3 +92,14 @@ export PATCH_HOLD_MARGIN = 0.03
 # Clock gates whose registers come this far before the mean get delay
 # (flow/patch.tcl): sign-off's port-skew limit in shift mode is 1.2 ns.
 export PATCH_EARLY_GATE_LIMIT = 0.9
+# Registers on clock nets with at least this many buffer loads move to the
+# nearest leaf (flow/patch.tcl): T31's one clock-pin slew miss was such a
+# register.
+export PATCH_BRANCH_BUFFERS = 3
+# Scan inputs under this hold slack take a hold cell of their own: on T31 the
+# full route after the repair took 0.048 ns from u_east.east_data[22]/SCD.
+export PATCH_SCAN_HOLD_MARGIN = 0.1
+export PATCH_SCAN_HOLD_CELL = sg13g2_dlygate4sd3_1
+# A hold miss or a pin over its limit after the patched route gets one more
+# round of repair and route.
+export PATCH_ROUNDS = 2
