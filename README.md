@@ -11,23 +11,22 @@ within two symbols. The unit (`vpu`) holds four copies of one hardened partition
 
 ![routed unit](runs/img/vpu_final.png)
 
-The routed unit (run T31, on L31's partition), with the partitions as their abstracts along the north
+The routed unit (run T32, on L31's partition), with the partitions as their abstracts along the north
 edge; the picture is made by `flow/image.py` from the final DEF.
 
-The design is **not signed off**, and release 1.0 has not been made. The
-partition is signed off: run L31 (the patch on L29's chosen route, in two
+Both levels are **signed off in the build folder**, and release 1.0 has not
+been made yet. The partition's run L31 (the patch on L29's chosen route, in two
 routes) gives SIGNOFF PASS, 28 checks, from a clean checkout with an empty
 build folder, whose netlist and DEF equal L31's (`runs/runs.rst`, *L31 from a
-clean checkout*), and again, 29 checks, in the build folder of T31. The unit's
-best run, T31 (its flow on L31's views, with the clock balance after the tree
-and the patch run again on T30's chosen route), misses two sign-off limits,
-each at one point: hold by 0.0078 ns on one scan input at the fast corner
-(`u_stage.copy_data[255]` into `u_east.east_data[22]/SCD`), and clock-pin slew
-by 4.05 ps at one register at the typical corner (154.05 ps against
-150 ps). Setup is met in every mode (+0.099 ns), and so are port skew in
-every mode, electrical, DRC, LVS and IR. T31 was not built by one `make signoff`
-from a clean checkout: its patch read constraints that its earlier stages had
-not (its record). `signoff run --release` was not run.
+clean checkout*); in the build folder it passes 29 checks, and `signoff run
+--release` passes too. The unit's run T32 (its flow on L31's views, with the
+clock balance after the tree, and the patch run a third time on T30's chosen
+route) gives SIGNOFF PASS, 31 checks, and `--release` passes, 32 checks:
+setup +0.178 ns and hold +0.021 ns in every mode, clock-pin slew 124.92 ps,
+port skew 0.422 ns (0.713 ns in shift), electrical, DRC, LVS and IR. T32 was
+made stage by stage in the build folder, with changes between its stages (its
+record and T30's and T31's), not by one `make signoff` from a clean checkout;
+release 1.0 waits for that run.
 
 The partition's timing views carry setup and hold arcs with the 5% derates
 (`flow/check_arcs.tcl`): OpenROAD's view writer sets the derates aside, and the
@@ -37,33 +36,31 @@ Targets and results
 -------------------
 
 Bench figures are from `signoff run` of both levels; layout figures from the
-partition's run L31 and the unit's run T31 on L31 (`runs/runs.rst`), whose
-sign-off runs read the flow's final databases. The project's own scripts'
-figures name the runs they were made on; they were not run on T31, and their
-run on T30 read an older partition's netlist (T30's record), so their figures
-are still L29's and T26's.
+partition's run L31 and the unit's run T32 on L31 (`runs/runs.rst`), whose
+sign-off runs read the flow's final databases. The project's own scripts ran on
+L31 and T32 with those sign-off runs' netlists and parasitics (commit a9b6d7c).
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput: one 106a symbol, first to last east transfer | at most 2,048 cycles | 2,048 | bench, workload |
 | tone in to precoded tone out | at most 11 cycles | 9 | bench, workload |
 | drop detection to corrected banks in use | at most 4,896 cycles | 2,529 | bench, workload |
-| bench runs, RTL and final netlists | all pass | 11 of 11, and 4 of 4 of the partition bench; gatesim passes at both levels | sign-off, L31 and T31 |
+| bench runs, RTL and final netlists | all pass | 11 of 11, and 4 of 4 of the partition bench; gatesim passes at both levels | sign-off, L31 and T32 |
 | coverage, lines and branches | 90% | unit 99.7% and 99.5%, partition 100% and 100% | sign-off |
 | mutants caught, all modules and control | 26 of 30 and 14 of 20 | unit 26 and 16, partition 27 and 16 | sign-off |
 | partition setup and hold, slow and fast with 5% OCV | at least 0 | +0.109 ns and +0.040 ns | L31 sign-off |
-| unit setup and hold | at least 0 | +0.099 ns and -0.0078 ns (one scan input at the fast corner) | T31 sign-off |
-| port skew at the unit | at most 0.5 ns (1.2 ns in shift) | met in every mode; worst 0.768 ns in shift | T31 sign-off |
-| clock-pin slew at typical | at most 150 ps | 154.05 ps at one of 2,600 pins | T31 sign-off |
-| static IR drop at full load, unit and partition | at most 1.2% and 0.4% | 0.265% and 0.103% | T31 and L31 sign-off |
-| total static IR drop at 1.25x full load | at most 2% per rail | VDD 1.040%, VSS 0.553% | `make ir-drop` on L29 and T26 |
-| idle and two-line power | at most 15% and 60% of full load | 13.9% and 59.4% (14.3 and 61.0 of 102.8 mW) | `make power` on L29 and T26 |
-| flat timing across the hierarchy, setup and hold | at least 0 | +0.111 ns and +0.003 ns | `make flat-timing` on L29 and T26 |
-| scan chains flushed, four-state reset check | pass | both pass | `make scan-shift`, `make xsim` on L29 and T26 |
+| unit setup and hold | at least 0 | +0.178 ns and +0.021 ns | T32 sign-off |
+| port skew at the unit | at most 0.5 ns (1.2 ns in shift) | 0.422 ns in func, 0.713 ns in shift | T32 sign-off |
+| clock-pin slew at typical | at most 150 ps | 124.92 ps | T32 sign-off |
+| static IR drop at full load, unit and partition | at most 1.2% and 0.4% | 0.265% and 0.103% | T32 and L31 sign-off |
+| total static IR drop at 1.25x full load | at most 2% per rail | VDD 0.606%, VSS 0.667% | `make ir-drop` on L31 and T32 |
+| idle and two-line power | at most 15% and 60% of full load | 14.1% and 59.3% (14.4 and 60.7 of 102.4 mW) | `make power` on L31 and T32 |
+| flat timing across the hierarchy, setup and hold | at least 0 | +0.123 ns and +0.021 ns | `make flat-timing` on L31 and T32 |
+| scan chains flushed, four-state reset check | pass | both pass | `make scan-shift`, `make xsim` on L31 and T32 |
 | DRC and LVS | clean | both clean at both levels | sign-off |
-| partition utilization | 53 +- 2% after placement | 52.1% placed (56.1% routed) | own script, L29 |
-| outline | 2:1, at most 9,020,000 um2 | 4,247.04 x 2,123.52 um | T25 and T26 |
-| channels between partitions | at most 30 um | 29.76 um | T25 and T26 |
+| partition utilization | 53 +- 2% after placement | 52.1% placed (56.1% routed) | own script, L31 |
+| outline | 2:1, at most 9,020,000 um2 | 4,247.04 x 2,123.52 um | T32 |
+| channels between partitions | at most 30 um | 29.76 um | T32 |
 | memory BIST on the final netlist | passes | passes (gatesim, mbist run) | sign-off |
 
 The placed instance counts are well over the requirements' estimates. The logic
@@ -74,28 +71,19 @@ pins, long-wire repeaters in the top, the clock tree and hold cells make the res
 Open items
 ----------
 
-Every miss stands in `signoff/pending` with its figure and reason, the project's
-own scripts' misses under keys that start with `scripts:`. In short:
+`signoff/pending` is empty: no sign-off limit is unmet at either level. What
+is left before release 1.0:
 
-* Unit, hold (T31, -0.0078 ns): one scan input, `u_stage.copy_data[255]` into
-  `u_east.east_data[22]/SCD`, at the fast corner. The patch's hold repair took
-  it to +0.040 ns at its check, and its full route again took 0.048 ns of that
-  back.
-* Unit, clock-pin slew (T31, 154.05 ps against 150 ps at typical):
-  `u_stage.read_pending[2]` is the one register on a branch net of the ungated
-  tree that otherwise drives seven leaf buffers.
-* The unit's flow now balances its registers to the partitions' register
-  latency after the tree (`flow/balance_registers.tcl`): the register mean
-  came 5.18 ns against a target of 5.28 ns at the tree (6.14 ns before, T30),
-  which took the reset path and the SRAM reads off the list. The constraints
-  and the patch changed between T30 and T31, and T31's earlier stages read the
-  earlier constraints; a clean-checkout `make signoff` of the unit has not been
-  run on them.
+* A `make signoff` of both levels from one clean checkout. L31 was made that
+  way; T32 was made stage by stage in the build folder, and its stages read
+  earlier constraints and scripts than its patch did (T31's and T32's records).
+  A clean checkout rebuilds the unit from synthesis with the committed
+  constraints, so its routes will differ from T32's.
 * The kit's density rules are not run: the unit is handed over without metal
   fill, which the chip's fill provides (`doc/integration.rst`).
-* The integration notes' tap currents, mean clock arrivals, `east_ready` hold
-  window and insertion are from earlier runs (named there), not from L31 or
-  T31, and the unit's hand-off views were not made on T31.
+* OpenROAD's hold repair in the patch found endpoints under its margin and
+  inserted nothing, on T31 and T32; the scan inputs now get their hold cells
+  from the patch's own step. The cause was not traced.
 
 Documents
 ---------
@@ -134,4 +122,12 @@ Use
 | `make model` | the Murphi models (outside CI) |
 
 Sign-off's own checks are not repeated by the project's scripts; the scripts cover
-what `signoff` does not measure.
+what `signoff` does not measure. `signoff run signoff/NAME.toml --release`
+applies the release bars to a level's final databases in the build folder.
+
+The project's own stages (a level's restart at the floorplan when a hook script
+changes, the ECO and the patch) are redone when their scripts' content
+changes, by a key that `flow/content_key.sh` writes; the flow's stages from
+synthesis on follow OpenROAD-flow-scripts' own rules, by date, on the RTL and
+the constraints. The levels' settings in `flow/*/config.mk` are not in a key:
+after a change to an ECO or patch setting, remove that stage's stamp.
