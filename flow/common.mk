@@ -27,7 +27,8 @@ export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export MACRO_PLACE_HALO = 10 10
 
 # PLACEMENT
-# IHP's scan flops stop the timing-driven placer.
+# The timing-driven placer diverges on the partition (GPL-0307) after its first
+# timing pass buffers 447 nets (trial on L29's floorplan, runs/runs.rst).
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/stitch.tcl
 export SCAN_CHAINS = 2
