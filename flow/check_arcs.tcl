@@ -48,42 +48,40 @@ proc derated_check_margins {} {
         if {$name in $clock_port_names} {
             continue
         }
-        # One search a transition and path type for all clocks: the margin
-        # counts from the data's arrival after the input and the capturing
-        # clock's own delay, whichever clock launches it.
-        set add {}
+        # Each clock launches the input in turn, and only its own checks count:
+        # a path launched at another clock's edge counts from that edge, and
+        # rst_n's path from a tck edge into clk_core read 8,160 ns (views of
+        # run T32).
         foreach clock $clocks {
-            set_input_delay 0.0 -clock $clock {*}$add $port
-            set add -add_delay
-        }
-        foreach input_edge {rise fall} {
-            foreach path_delay {max min} {
-                set kind [expr {$path_delay eq "max" ? "setup" : "hold"}]
-                foreach end [find_timing_paths -${input_edge}_from $port -path_delay $path_delay \
-                                 -group_path_count 20 -endpoint_path_count 1] {
-                    if {[$end is_output_delay] || !([$end is_check] || [$end is_gated_clock])} {
-                        continue
-                    }
-                    set target [$end target_clk]
-                    if {$target eq "NULL"} {
-                        continue
-                    }
-                    set clock_port [get_full_name [lindex [get_property $target sources] 0]]
-                    set edge [[$end target_clk_edge] transition]
-                    set type [dict get {rise rising fall falling ^ rising v falling} $edge]
-                    if {$path_delay eq "max"} {
-                        set margin [expr {[$end data_arrival_time] - [$end target_clk_delay] + [$end margin]}]
-                    } else {
-                        set margin [expr {[$end target_clk_delay] - [$end data_arrival_time] + [$end margin]}]
-                    }
-                    set key [list $name $clock_port ${kind}_$type $input_edge]
-                    if {![dict exists $margins $key] || [dict get $margins $key] < $margin} {
-                        dict set margins $key $margin
+            set clock_name [get_property $clock name]
+            set_input_delay 0.0 -clock $clock $port
+            foreach input_edge {rise fall} {
+                foreach path_delay {max min} {
+                    set kind [expr {$path_delay eq "max" ? "setup" : "hold"}]
+                    foreach end [find_timing_paths -${input_edge}_from $port -path_delay $path_delay \
+                                     -group_path_count 20 -endpoint_path_count 1] {
+                        if {[$end is_output_delay] || !([$end is_check] || [$end is_gated_clock])} {
+                            continue
+                        }
+                        set target [$end target_clk]
+                        if {$target eq "NULL" || [get_property $target name] ne $clock_name} {
+                            continue
+                        }
+                        set clock_port [get_full_name [lindex [get_property $target sources] 0]]
+                        set edge [[$end target_clk_edge] transition]
+                        set type [dict get {rise rising fall falling ^ rising v falling} $edge]
+                        if {$path_delay eq "max"} {
+                            set margin [expr {[$end data_arrival_time] - [$end target_clk_delay] + [$end margin]}]
+                        } else {
+                            set margin [expr {[$end target_clk_delay] - [$end data_arrival_time] + [$end margin]}]
+                        }
+                        set key [list $name $clock_port ${kind}_$type $input_edge]
+                        if {![dict exists $margins $key] || [dict get $margins $key] < $margin} {
+                            dict set margins $key $margin
+                        }
                     }
                 }
             }
-        }
-        foreach clock $clocks {
             unset_input_delay -clock $clock $port
         }
     }
