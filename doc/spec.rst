@@ -546,8 +546,8 @@ Size
 ~~~~
 
 The requirements estimate 18,000 placed instances a partition and 13,000 for the
-top's own logic, about 85,000 in all. The routed unit holds about 146,400 (runs
-L22 and T19, ``runs/cells.txt``), and the breakdown shows where they come from:
+top's own logic, about 85,000 in all. The routed unit holds about 147,900 (runs
+L31 and T32, ``runs/cells.txt``), and the breakdown shows where they come from:
 
 .. list-table::
    :header-rows: 1
@@ -569,26 +569,26 @@ L22 and T19, ``runs/cells.txt``), and the breakdown shows where they come from:
      - 2,203
      - 1,840
    * - repair buffers and long-wire repeaters
-     - 2,346
-     - 5,751
+     - 2,360
+     - 5,536
    * - clock buffers, inverters and gates
      - 1,052
-     - 1,381
+     - 1,343
    * - hold cells
-     - 332
-     - 1,129
+     - 448
+     - 1,193
    * - antenna diodes
-     - 102
-     - 1,423
+     - 276
+     - 1,924
    * - placed instances
-     - 29,660
-     - 27,751
+     - 29,964
+     - 28,063
 
 The logic and flops alone come to 20,855 and 12,992, close to the estimates. The
 kit's flops all carry a reset pin, so every flop without a reset takes a tie
 cell, and the top's long band nets take repeaters every 500 um; these two
 classes and the clock tree make most of the difference. We therefore plan the
-unit at about 146,000 placed instances.
+unit at about 148,000 placed instances.
 
 Partitions route on Metal1 to Metal5, with their grid on Metal5 and TopMetal1.
 The top routes up to TopMetal1 and feeds each rail from six TopMetal2 taps,
