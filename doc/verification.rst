@@ -319,25 +319,24 @@ What is not checked
   the project's SRAM model) and expects every SRAM to fail, so a March test that
   makes no access is caught. It cannot tell fail bits routed to the wrong
   position, and it plants no stuck-at-1 or address fault.
-* The top's mutation test catches 25 of 30 mutants over all modules (83%, bar
-  85%) and 14 of 20 in control logic (bar 70%). The survivors change no port for
-  any input, by the reasoning in the pending list, but their proofs ran out of
-  time, so they stand as survivors. The partition's test, with the partition
-  bench, catches 27 of 30 and 15 of 20 and meets both bars. The partition bench
-  is an extra bench, which does not count at a release, and without it the
-  partition catches 25 of 30 and 14 of 20.
+* In T32's sign-off the top's mutation test caught 26 of 30 mutants over all
+  modules (bar 85%) and 16 of 20 in control logic (bar 70%). The partition's
+  test, with the partition bench, catches 27 of 30 and 16 of 20. The partition
+  bench is an extra bench, which does not count at a release. In ``signoff run
+  --release`` of L31, without it, the partition caught 26 of 30 and 16 of 20,
+  and both levels met both bars.
 
 Final netlists
 --------------
 
 Two checks of the project's own run on the final netlists of both levels, after
-sign-off (``make scan-shift`` and ``make xsim``). On runs L19 and T16 both passed:
+sign-off (``make scan-shift`` and ``make xsim``). On runs L31 and T32 both passed:
 
 * The scan shift simulation (Verilator, cells from Liberty) flushes all ten
-  chains in shift mode, then shifts a pattern through them and compares 2,550
+  chains in shift mode, then shifts a pattern through them and compares 2,544
   bits at each ``scan_out``. Each chain's length, taken from where the pattern
   leaves it, must equal the count of flops that the stitching log gives. All ten
-  passed, with 1,241 to 1,259 flops.
+  passed, with 1,244 to 1,256 flops.
 * The four-state simulation in Icarus starts with every register unknown, holds
   the data buses unknown with no traffic, and applies both resets at exactly
   their minimum lengths. ``west_ready``, ``east_valid``, ``east_first``, ``tdo``
