@@ -74,16 +74,20 @@ Open items
 `signoff/pending` is empty: no sign-off limit is unmet at either level. What
 is left before release 1.0:
 
-* A `make signoff` of both levels from one clean checkout. L31 was made that
-  way; T32 was made stage by stage in the build folder, and its stages read
-  earlier constraints and scripts than its patch did (T31's and T32's records).
-  A clean checkout rebuilds the unit from synthesis with the committed
-  constraints, so its routes will differ from T32's.
+* A `make signoff` of both levels from one clean checkout. In the last one the
+  partition reproduced L31 and passed sign-off and `--release`, and the unit
+  (T33) was stopped in its ECO, whose fourth route stalled in the detailed
+  router after three routes at up to +0.236 ns setup and -0.081 ns hold
+  (`runs/runs.rst`, *T33*). T32 was made stage by stage in the build folder,
+  and its stages read earlier constraints and scripts than its patch did
+  (T31's and T32's records).
 * The kit's density rules are not run: the unit is handed over without metal
   fill, which the chip's fill provides (`doc/integration.rst`).
 * OpenROAD's hold repair in the patch found endpoints under its margin and
   inserted nothing, on T31 and T32; the scan inputs now get their hold cells
-  from the patch's own step. The cause was not traced.
+  from the patch's own step. On T30's chosen route alone the same repair
+  inserted 7 cells for 10 endpoints, so the setup repair before it, or its
+  0.2 ns setup margin, may hold it back; this was not settled.
 
 Documents
 ---------
