@@ -128,6 +128,20 @@ PATCH_SCRIPTS = $(PATCH_SCRIPT) $(addprefix $(PROJECT_ROOT)/flow/,eco_procs.tcl 
 # T19 kept a sg13g2_buf_1 on 488 fF), so the ECO resizes freely.
 ECO_MARGINS = SETUP_SLACK_MARGIN=0.15 SLEW_MARGIN=20 CAP_MARGIN=20 MATCH_CELL_FOOTPRINT=0
 
+# Stall guard
+# The ECO and the patch end when their log has stood still for STALL_MINUTES
+# (flow/stall_guard.sh): in the clean checkout's run T33 the detailed router sat
+# 45 minutes in one worker of the ECO's fourth route, after three finished
+# routes. An ECO so ended hands on the best of its finished routes by its own
+# rule (flow/eco_fallback.sh) and says so in its log (FLW-0986); a patch so ended
+# fails. The guard and the fallback change no result of a run that does not
+# stall, and they are not in the stages' keys.
+STALL_MINUTES = 20
+STALL_GUARD = $(PROJECT_ROOT)/flow/stall_guard.sh
+ECO_FALLBACK = $(PROJECT_ROOT)/flow/eco_fallback.sh
+LINE_LOGS = $(FLOW_BUILD)/vpu_line/logs/ihp-sg13g2/vpu_line/base
+TOP_LOGS = $(FLOW_BUILD)/vpu/logs/ihp-sg13g2/vpu/base
+
 # The ECO starts from the routed database, and the patch after it writes the
 # final one. The
 # flow's finish target is not run ahead of it, since it streams the GDS again on
@@ -142,11 +156,14 @@ $(LINE_RESULTS)/patch.key: content-keys
 	+@$(CONTENT_KEY) $@ $(PATCH_SCRIPTS)
 
 $(LINE_RESULTS)/eco.stamp: $(LINE_RESULTS)/5_route.odb $(LINE_RESULTS)/eco.key
-	$(LINE_ORFS) NUM_CORES=$(ROUTE_CORES) $(ECO_MARGINS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco
+	status=0; $(STALL_GUARD) $(LINE_LOGS)/6_0_eco.log $(STALL_MINUTES) \
+	    $(LINE_ORFS) NUM_CORES=$(ROUTE_CORES) $(ECO_MARGINS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco || status=$$?; \
+	if [ $$status = 124 ]; then $(ECO_FALLBACK) $(LINE_LOGS)/6_0_eco.log $(LINE_RESULTS); else exit $$status; fi
 	touch $@
 
 $(LINE_RESULTS)/patch.stamp: $(LINE_RESULTS)/eco.stamp $(LINE_RESULTS)/patch.key
-	$(LINE_ORFS) NUM_CORES=$(ROUTE_CORES) $(ECO_MARGINS) run RUN_SCRIPT=$(PATCH_SCRIPT) RUN_LOG_NAME_STEM=6_0_patch
+	$(STALL_GUARD) $(LINE_LOGS)/6_0_patch.log $(STALL_MINUTES) \
+	    $(LINE_ORFS) NUM_CORES=$(ROUTE_CORES) $(ECO_MARGINS) run RUN_SCRIPT=$(PATCH_SCRIPT) RUN_LOG_NAME_STEM=6_0_patch
 	$(LINE_ORFS) NUM_CORES=$(ROUTE_CORES) do-6_report do-gds
 	touch $@
 
@@ -233,13 +250,16 @@ $(TOP_RESULTS)/patch.key: content-keys
 	+@$(CONTENT_KEY) $@ $(PATCH_SCRIPTS)
 
 $(TOP_RESULTS)/eco.stamp: $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/eco.key
-	$(TOP_ORFS) NUM_CORES=$(ROUTE_CORES) $(ECO_MARGINS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco
+	status=0; $(STALL_GUARD) $(TOP_LOGS)/6_0_eco.log $(STALL_MINUTES) \
+	    $(TOP_ORFS) NUM_CORES=$(ROUTE_CORES) $(ECO_MARGINS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco || status=$$?; \
+	if [ $$status = 124 ]; then $(ECO_FALLBACK) $(TOP_LOGS)/6_0_eco.log $(TOP_RESULTS); else exit $$status; fi
 	touch $@
 
 # The patch at the top reads the partition's views, which it times the
 # partition by.
 $(TOP_RESULTS)/patch.stamp: $(TOP_RESULTS)/eco.stamp $(TOP_RESULTS)/patch.key $(foreach corner,$(VIEW_CORNERS),$(LINE_RESULTS)/vpu_line_$(corner).lib)
-	$(TOP_ORFS) NUM_CORES=$(ROUTE_CORES) $(ECO_MARGINS) run RUN_SCRIPT=$(PATCH_SCRIPT) RUN_LOG_NAME_STEM=6_0_patch
+	$(STALL_GUARD) $(TOP_LOGS)/6_0_patch.log $(STALL_MINUTES) \
+	    $(TOP_ORFS) NUM_CORES=$(ROUTE_CORES) $(ECO_MARGINS) run RUN_SCRIPT=$(PATCH_SCRIPT) RUN_LOG_NAME_STEM=6_0_patch
 	$(TOP_ORFS) NUM_CORES=$(ROUTE_CORES) do-6_report do-gds
 	touch $@
 
