@@ -319,9 +319,9 @@ What is not checked
   the project's SRAM model) and expects every SRAM to fail, so a March test that
   makes no access is caught. It cannot tell fail bits routed to the wrong
   position, and it plants no stuck-at-1 or address fault.
-* In T32's sign-off the top's mutation test caught 26 of 30 mutants over all
-  modules (bar 85%) and 16 of 20 in control logic (bar 70%). The partition's
-  test, with the partition bench, catches 27 of 30 and 16 of 20. The partition
+* In T32's and T33's sign-off the top's mutation test caught 26 of 30 mutants
+  over all modules (bar 85%) and 16 of 20 in control logic (bar 70%). The
+  partition's test, with the partition bench, catches 27 of 30 and 16 of 20. The partition
   bench is an extra bench, which does not count at a release. In ``signoff run
   --release`` of L31, without it, the partition caught 26 of 30 and 16 of 20,
   and both levels met both bars.
@@ -330,7 +330,8 @@ Final netlists
 --------------
 
 Two checks of the project's own run on the final netlists of both levels, after
-sign-off (``make scan-shift`` and ``make xsim``). On runs L31 and T32 both passed:
+sign-off (``make scan-shift`` and ``make xsim``). On runs L31 and T32, and on L31
+and T33 in the clean checkout's ``make signoff``, both passed:
 
 * The scan shift simulation (Verilator, cells from Liberty) flushes all ten
   chains in shift mode, then shifts a pattern through them and compares 2,544

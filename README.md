@@ -11,22 +11,29 @@ within two symbols. The unit (`vpu`) holds four copies of one hardened partition
 
 ![routed unit](runs/img/vpu_final.png)
 
-The routed unit (run T32, on L31's partition), with the partitions as their abstracts along the north
-edge; the picture is made by `flow/image.py` from the final DEF.
+The routed unit of release 1.0 (run T33, on L31's partition), with the
+partitions as their abstracts along the north edge; the picture is made by
+`flow/image.py` from the final DEF.
 
-Both levels are **signed off in the build folder**, and release 1.0 has not
-been made yet. The partition's run L31 (the patch on L29's chosen route, in two
-routes) gives SIGNOFF PASS, 28 checks, from a clean checkout with an empty
-build folder, whose netlist and DEF equal L31's (`runs/runs.rst`, *L31 from a
-clean checkout*); in the build folder it passes 29 checks, and `signoff run
---release` passes too. The unit's run T32 (its flow on L31's views, with the
-clock balance after the tree, and the patch run a third time on T30's chosen
-route) gives SIGNOFF PASS, 31 checks, and `--release` passes, 32 checks:
-setup +0.178 ns and hold +0.021 ns in every mode, clock-pin slew 124.92 ps,
-port skew 0.422 ns (0.713 ns in shift), electrical, DRC, LVS and IR. T32 was
-made stage by stage in the build folder, with changes between its stages (its
-record and T30's and T31's), not by one `make signoff` from a clean checkout;
-release 1.0 waits for that run.
+**Release 1.0 is signed off at both levels.** `make -k signoff` in a clean
+checkout of commit 4945186, with an empty build folder and an empty `HOME`,
+built the partition (run L31) and the unit (run T33) to GDS with the ECO and
+the patch, gave SIGNOFF PASS at both, and the project's own scripts passed;
+`signoff run --release` then passed on both levels in the same folder:
+
+| level | run | sign-off | `--release` |
+|---|---|---|---|
+| `vpu_line` | L31, netlist and DEF equal to the build folder's L31 | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks |
+| `vpu` | T33 | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks |
+
+`lock` is not applicable in the clone, which has no locked limits to compare
+with; it passed in the build folder's sign-off of L31 and T32. The make ran in two parts in the same
+clone: its first part stopped when the unit's ECO stalled in the detailed
+router (T33's record), the stall guard was committed (4945186), and the make
+started again redid the unit's ECO onward, every other stage being up to date
+(`runs/runs.rst`, *Release 1.0*). The records of the release were committed
+after 4945186 and change no input of the flow. The unit's run T32, made stage
+by stage in the build folder, also gives SIGNOFF PASS; it is not the release.
 
 The partition's timing views carry setup and hold arcs with the 5% derates
 (`flow/check_arcs.tcl`): OpenROAD's view writer sets the derates aside, and the
@@ -35,32 +42,34 @@ unit's sign-off had passed a reset path that flat timing missed by 0.045 ns.
 Targets and results
 -------------------
 
-Bench figures are from `signoff run` of both levels; layout figures from the
-partition's run L31 and the unit's run T32 on L31 (`runs/runs.rst`), whose
-sign-off runs read the flow's final databases. The project's own scripts ran on
-L31 and T32 with those sign-off runs' netlists and parasitics (commit a9b6d7c).
+Every figure is from release 1.0: `make -k signoff` in the clean checkout of
+commit 4945186, with the partition's run L31 and the unit's run T33 on it
+(`runs/runs.rst`, *Release 1.0*). Bench and layout figures are from the
+`signoff run` of each level in that make, which read the flow's final
+databases; the project's own scripts ran in the same make on those sign-off
+runs' netlists and parasitics.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput: one 106a symbol, first to last east transfer | at most 2,048 cycles | 2,048 | bench, workload |
 | tone in to precoded tone out | at most 11 cycles | 9 | bench, workload |
 | drop detection to corrected banks in use | at most 4,896 cycles | 2,529 | bench, workload |
-| bench runs, RTL and final netlists | all pass | 11 of 11, and 4 of 4 of the partition bench; gatesim passes at both levels | sign-off, L31 and T32 |
+| bench runs, RTL and final netlists | all pass | 11 of 11, and 4 of 4 of the partition bench; gatesim passes at both levels | sign-off, L31 and T33 |
 | coverage, lines and branches | 90% | unit 99.7% and 99.5%, partition 100% and 100% | sign-off |
 | mutants caught, all modules and control | 26 of 30 and 14 of 20 | unit 26 and 16, partition 27 and 16 | sign-off |
 | partition setup and hold, slow and fast with 5% OCV | at least 0 | +0.109 ns and +0.040 ns | L31 sign-off |
-| unit setup and hold | at least 0 | +0.178 ns and +0.021 ns | T32 sign-off |
-| port skew at the unit | at most 0.5 ns (1.2 ns in shift) | 0.422 ns in func, 0.713 ns in shift | T32 sign-off |
-| clock-pin slew at typical | at most 150 ps | 124.92 ps | T32 sign-off |
-| static IR drop at full load, unit and partition | at most 1.2% and 0.4% | 0.265% and 0.103% | T32 and L31 sign-off |
-| total static IR drop at 1.25x full load | at most 2% per rail | VDD 0.606%, VSS 0.667% | `make ir-drop` on L31 and T32 |
-| idle and two-line power | at most 15% and 60% of full load | 14.1% and 59.3% (14.4 and 60.7 of 102.4 mW) | `make power` on L31 and T32 |
-| flat timing across the hierarchy, setup and hold | at least 0 | +0.123 ns and +0.021 ns | `make flat-timing` on L31 and T32 |
-| scan chains flushed, four-state reset check | pass | both pass | `make scan-shift`, `make xsim` on L31 and T32 |
+| unit setup and hold | at least 0 | +0.133 ns and +0.0038 ns | T33 sign-off |
+| port skew at the unit | at most 0.5 ns (1.2 ns in shift) | 0.435 ns in func, 0.647 ns in shift | T33 sign-off |
+| clock-pin slew at typical | at most 150 ps | 122.47 ps | T33 sign-off |
+| static IR drop at full load, unit and partition | at most 1.2% and 0.4% | 0.265% and 0.103% | T33 and L31 sign-off |
+| total static IR drop at 1.25x full load | at most 2% per rail | VDD 0.614%, VSS 0.666% | `make ir-drop` on L31 and T33 |
+| idle and two-line power | at most 15% and 60% of full load | 14.1% and 59.3% (14.5 and 60.7 of 102.5 mW) | `make power` on L31 and T33 |
+| flat timing across the hierarchy, setup and hold | at least 0 | +0.080 ns and +0.004 ns | `make flat-timing` on L31 and T33 |
+| scan chains flushed, four-state reset check | pass | both pass | `make scan-shift`, `make xsim` on L31 and T33 |
 | DRC and LVS | clean | both clean at both levels | sign-off |
 | partition utilization | 53 +- 2% after placement | 52.1% placed (56.1% routed) | own script, L31 |
-| outline | 2:1, at most 9,020,000 um2 | 4,247.04 x 2,123.52 um | T32 |
-| channels between partitions | at most 30 um | 29.76 um | T32 |
+| outline | 2:1, at most 9,020,000 um2 | 4,247.04 x 2,123.52 um | T33 |
+| channels between partitions | at most 30 um | 29.76 um | T33 |
 | memory BIST on the final netlist | passes | passes (gatesim, mbist run) | sign-off |
 
 The placed instance counts are well over the requirements' estimates. The logic
@@ -71,23 +80,33 @@ pins, long-wire repeaters in the top, the clock tree and hold cells make the res
 Open items
 ----------
 
-`signoff/pending` is empty: no sign-off limit is unmet at either level. What
-is left before release 1.0:
+`signoff/pending` is empty: no sign-off limit is unmet at either level.
+What stays open or was not done:
 
-* A `make signoff` of both levels from one clean checkout. In the last one the
-  partition reproduced L31 and passed sign-off and `--release`, and the unit
-  (T33) was stopped in its ECO, whose fourth route stalled in the detailed
-  router after three routes at up to +0.236 ns setup and -0.081 ns hold
-  (`runs/runs.rst`, *T33*). T32 was made stage by stage in the build folder,
-  and its stages read earlier constraints and scripts than its patch did
-  (T31's and T32's records).
+* The unit's ECO stalls in its fourth route. On T33's input the detailed
+  router sat in one worker's set-up (the design-rule engine building polygon
+  corners, 8.6 GB) after the antenna repair, twice at the same point. The
+  stall guard ends such a stage after 20 minutes and the ECO hands on its best
+  finished route (route 2 on T33), so the release took that route; the cause
+  in the router was not found, and a probe on a slightly different input did
+  not stall (`runs/runs.rst`, *T33*).
+* The unit's hold margin is thin: +0.0038 ns at the fast corner on
+  `u_west.input_beat[6]` into `u_pkt.load_left[6]`, in sign-off and in the
+  flat check (+0.004 ns).
 * The kit's density rules are not run: the unit is handed over without metal
   fill, which the chip's fill provides (`doc/integration.rst`).
+* The ECO keeps its slew and capacitance margins of 20%. They cost 80 um2 in
+  the partition and 114 um2 in the unit at the repair step; the ECO was not
+  run through its routes without them (`runs/runs.rst`, *ECO margins of slew
+  and capacitance*).
 * OpenROAD's hold repair in the patch found endpoints under its margin and
   inserted nothing, on T31 and T32; the scan inputs now get their hold cells
   from the patch's own step. On T30's chosen route alone the same repair
   inserted 7 cells for 10 endpoints, so the setup repair before it, or its
-  0.2 ns setup margin, may hold it back; this was not settled.
+  0.2 ns setup margin, may hold it back; the endpoints are not on the nets
+  that the hold step keeps free behind `east_ready`. This was not settled.
+* `make power-branches` and `make cell-breakdown` were not run on T33; their
+  excerpts (`runs/power/T32.txt`, `runs/cells.txt`) are from T32.
 
 Documents
 ---------
