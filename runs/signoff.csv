@@ -2,19 +2,19 @@ name,figure,value
 vpu,bench_drop_to_swap_cycles,2529
 vpu,bench_symbol_cycles,2048
 vpu,bench_tone_latency_cycles,9
-vpu,cell_area_um2,439433
+vpu,cell_area_um2,439533
 vpu,core_area_um2,8.88355e+06
 vpu,die_area_um2,9.01867e+06
 vpu,excepted_endpoints,262
 vpu,exceptions,10
-vpu,hold_slack_ns,0.021266
+vpu,hold_slack_ns,0.003773
 vpu,max_delays_ns,8.51
 vpu,period_ns,8.51
-vpu,power_mw,98.3573
-vpu,setup_slack_ns,0.178291
+vpu,power_mw,98.3837
+vpu,setup_slack_ns,0.133467
 vpu,synth_cells,15818
 vpu,timed_endpoints,20302
-vpu,wire_length_um,3.06116e+06
+vpu,wire_length_um,3.06184e+06
 vpu_line,bench_drop_to_swap_cycles,2529
 vpu_line,bench_symbol_cycles,2048
 vpu_line,bench_tone_latency_cycles,9
