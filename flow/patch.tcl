@@ -94,13 +94,22 @@ proc legalize_changes {block cells_before} {
         if {$master eq [[$inst getMaster] getName] && $status in {PLACED FIRM}} {
             $inst setPlacementStatus LOCKED
             incr locked
+        } elseif {$status eq "FIRM"} {
+            # A fixed cell that the repair resized (on L32's chosen route a
+            # read-data register beside its SRAM, sized up onto its locked
+            # neighbour: DPL-0033) is legalized with the changes and fixed again.
+            $inst setPlacementStatus PLACED
         }
     }
     detailed_placement
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus [lindex [dict get $cells_before $name] 3]
+        if {![dict exists $cells_before $name]} {
+            continue
+        }
+        set status [lindex [dict get $cells_before $name] 3]
+        if {[$inst getPlacementStatus] eq "LOCKED" || $status eq "FIRM"} {
+            $inst setPlacementStatus $status
         }
     }
     check_placement -verbose
