@@ -188,7 +188,7 @@ line-views: $(VIEW_STAGE)
 # Layout picture of the placed partition
 PLATFORM_VIEWS = $(FLOW_HOME)/platforms/ihp-sg13g2
 IMAGE_LEFS = $(PLATFORM_VIEWS)/lef/sg13g2_tech.lef,$(PLATFORM_VIEWS)/lef/sg13g2_stdcell.lef,$(PLATFORM_VIEWS)/lef/$(SRAM).lef
-IMAGE = klayout -zz -r $(PROJECT_ROOT)/flow/image.py -rd lyp=$(PLATFORM_VIEWS)/sg13g2.lyp
+IMAGE = klayout -zz -r $(PROJECT_ROOT)/flow/image.py
 
 line-image: line-place
 	$(LINE_ORFS) 3_6_place_repair_timing.odb.def

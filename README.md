@@ -11,9 +11,35 @@ within two symbols. The unit (`vpu`) holds four copies of one hardened partition
 
 ![routed unit](runs/img/vpu_final.png)
 
-The routed unit of release 1.0 (run T33, on L31's partition), with the
-partitions as their abstracts along the north edge; the picture is made by
-`flow/image.py` from the final DEF.
+The routed unit of release 1.0 as rebuilt from commit 13f9dca (runs L31 and
+T33, *Release 1.0 rebuilt on a new machine* in `runs/runs.rst`), drawn by
+`flow/image.py` from the final DEF. Each standard cell is a box in the colour
+of its unit or class, and filler and wiring are not drawn. The partitions are
+their abstracts along the north edge, and the grey strip between them and the
+staging SRAMs is the north band, which carries the tones and the outputs. Cells
+whose names carry no hierarchy are drawn in the unit of most of the cells that
+share their small nets. The partition's own picture is
+`runs/img/vpu_line_final.png`.
+
+| colour | unit `vpu` | partition `vpu_line` |
+|---|---|---|
+| blue | `u_rx` | `u_mac` |
+| orange | `u_stage` | `u_fetch` |
+| green | `u_west` | `u_fix` |
+| red | `u_east` | |
+| purple | `u_pkt` | |
+| brown | `u_seq` | |
+| pink | `u_tap` | |
+| cyan | `u_tap_link` | |
+| olive | `u_mbist` | |
+| dark grey | the top's own logic | the partition's own logic |
+| yellow | clock tree (buffers, gates) | clock tree |
+| light blue | repair, hold and port buffers | the same |
+| tan | tie cells | tie cells |
+| light pink | antenna diodes | antenna diodes |
+| turquoise | spare cells | spare cells |
+| grey boxes | SRAMs | SRAMs |
+| white boxes | partitions | |
 
 **Release 1.0 is signed off at both levels.** `make -k signoff` in a clean
 checkout of commit 4945186, with an empty build folder and an empty `HOME`,
