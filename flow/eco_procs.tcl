@@ -125,6 +125,15 @@ proc route_again {block} {
     }
     utl::info FLW 991 "$rerouted nets to route again"
     global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+    # At the unit, the diodes go in on the global route, so that the detailed
+    # route after it leaves few nets to repair. Each round after the detailed
+    # route reroutes every net near its diodes, and two such reroutes (T33's
+    # fourth route, T35's third) stalled in a guide-tiles iteration, one worker
+    # building its rule checker's polygon corners for over 20 minutes.
+    if {[info exists ::env(ECO_ANTENNAS_ON_GUIDES)]} {
+        repair_antennas -iterations $::env(ECO_ANTENNAS_ON_GUIDES)
+        check_placement -verbose
+    }
     route_details
 }
 

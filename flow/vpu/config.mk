@@ -93,6 +93,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # (pre_cts.tcl) it stopped with GRT-0183 on clknet_0_collect_clock. The top's
 # antennas are repaired after detailed routing and by the ECO instead.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
+# In the ECO and the patch, which route every signal net again, the repair runs
+# on the global route ahead of the detailed route (flow/eco_procs.tcl). On T35's
+# second route it took 62 nets to none there without a router fault, and the
+# detailed route then left 4 nets to repair, against 44 to 118 after the
+# detailed route alone.
+export ECO_ANTENNAS_ON_GUIDES = 3
 
 # The patch (flow/patch.tcl) repairs setup and hold only where they miss. With
 # its default margins (0.05 and 0.03 ns) the setup repair after the port-skew
