@@ -603,7 +603,7 @@ Spare cells
 -----------
 
 Both levels carry clusters of spare cells for metal-only changes, about 1% of
-their logic cells: 18 clusters in each partition and 10 in the unit's own area.
+their logic cells: 19 clusters in each partition and 10 in the unit's own area.
 A cluster holds ten cells abutted in one row:
 
 .. list-table::
@@ -633,8 +633,12 @@ and the channels between the partitions, and they are fixed through the clock
 tree, the ECO and the fill. Every input is tied low and every output is open.
 The flop and the clock gate have ties of their own, so they are on no clock net
 and on no scan chain. Instances are named ``spare_<cluster>_<index>_<cell>``.
-``flow/spare_list.tcl`` writes the table of a level's spare cells, with each
-cell's lower left corner, from its final database.
+``make spare-lists`` writes the table of each level's spare cells, with each
+cell's lower left corner, from its final database (``flow/spare_list.tcl``).
+The partition's table below is from run L32. A partition's coordinates count
+from its own origin.
+
+.. include:: spares_vpu_line.rst
 
 A change that uses a spare cell must first take its pins off the tie net. A
 spare flop needs a clock from a nearby leaf, and a place in a chain if it is to

@@ -36,7 +36,7 @@ $(KIT_VIEWS)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 .PHONY: line-cts line-grt line-route line-final
 .PHONY: line-image vpu-synth vpu-floorplan vpu-place vpu-check vpu-image
 .PHONY: vpu-cts vpu-grt vpu-route vpu-final line-check-final vpu-check-final line-eco vpu-eco
-.PHONY: line-image-final vpu-image-final
+.PHONY: line-image-final vpu-image-final spare-lists
 
 # SYNTHESIS
 # The flow's rule for 1_2_yosys.v and 1_2_yosys.sdc names two targets without
@@ -263,6 +263,13 @@ $(TOP_RESULTS)/patch.stamp: $(TOP_RESULTS)/eco.stamp $(TOP_RESULTS)/patch.key $(
 	    $(TOP_ORFS) NUM_CORES=$(ROUTE_CORES) $(ECO_MARGINS) run RUN_SCRIPT=$(PATCH_SCRIPT) RUN_LOG_NAME_STEM=6_0_patch
 	$(TOP_ORFS) NUM_CORES=$(ROUTE_CORES) do-6_report do-gds
 	touch $@
+
+# Spare cell tables of the final databases, for the integration notes
+spare-lists: line-eco vpu-eco
+	$(LINE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/spare_list.tcl SPARE_ODB=6_final.odb \
+	    SPARE_LIST=$(PROJECT_ROOT)/doc/spares_vpu_line.rst RUN_LOG_NAME_STEM=spare_list
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/spare_list.tcl SPARE_ODB=6_final.odb \
+	    SPARE_LIST=$(PROJECT_ROOT)/doc/spares_vpu.rst RUN_LOG_NAME_STEM=spare_list
 
 # Layout pictures of the final databases
 line-image-final: line-eco
