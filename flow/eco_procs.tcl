@@ -130,8 +130,14 @@ proc route_again {block} {
     # route reroutes every net near its diodes, and two such reroutes (T33's
     # fourth route, T35's third) stalled in a guide-tiles iteration, one worker
     # building its rule checker's polygon corners for over 20 minutes.
+    # The repair's incremental reroute of a clock net can stop in the global
+    # router (GRT-0183, heap underflow, on T36's first route). The diodes placed
+    # until then stay, and the design is routed globally again around them.
     if {[info exists ::env(ECO_ANTENNAS_ON_GUIDES)]} {
-        repair_antennas -iterations $::env(ECO_ANTENNAS_ON_GUIDES)
+        if {[catch {repair_antennas -iterations $::env(ECO_ANTENNAS_ON_GUIDES)} message]} {
+            utl::warn FLW 927 "antenna repair on the global route stopped ($message), routed globally again"
+            global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+        }
         check_placement -verbose
     }
     route_details
