@@ -146,28 +146,34 @@ done:
 
 * Release 1.1's trunk budget: the ungated trunk's loads, added up by the
   review of the release 1.1 plan, come to 3.6 to 4.9 mW in idle against 4.15 mW
-  (`doc/design_review.rst`, 21). Its three cuts (the row group's delay below
-  its gate, the partitions' input groups held only into the port-skew window,
-  the east output registers behind a gate) are not made yet.
-* The partition's patch stopped on L32 in the resizer's setup repair
-  (segmentation faults in the global router), and, with a global route ahead
-  of the repair, in legalization, where a read-data register that the
-  floorplan fixes beside the SRAM had been sized up (`runs/runs.rst`, *L32*).
-* The unit's global routing runs no antenna repair in release 1.1: with the
-  trunk's nets kept on Metal4 to TopMetal1 the repair stopped in the global
-  router (GRT-0183, as on run T20), so antennas are left to the detailed
-  router and the ECO's rounds.
-
-* The unit's ECO stalls in its fourth route. On T33's input the detailed
-  router sat in one worker's set-up (the design-rule engine building polygon
-  corners, 8.6 GB) after the antenna repair, twice at the same point. The
-  stall guard ends such a stage after 20 minutes and the ECO hands on its best
-  finished route (route 2 on T33), so the release took that route; the cause
-  in the router was not found, and a probe on a slightly different input did
-  not stall (`runs/runs.rst`, *T33*).
-* The unit's hold margin is thin: +0.0038 ns at the fast corner on
-  `u_west.input_beat[6]` into `u_pkt.load_left[6]`, in sign-off and in the
-  flat check (+0.004 ns).
+  (`doc/design_review.rst`, 21). Of its cuts, the east output registers went
+  behind a gate. The row group's delay below its gate and the partitions' input
+  groups held only into the port-skew window saved about 0.06 mW a partition
+  on a trial to global routing and cost 0.1 ns of port skew, and were not kept.
+  Gating 273 more of the unit's registers passed the bench but left the
+  mutation test at 25 of 30, and was not kept (`runs/runs.rst`, *Release 1.1
+  trials*).
+* The locked bench does not catch two mutants of the sequencer that the
+  gating trial's draw showed, on release 1.0's RTL as on the trial's:
+  `u_seq.setup_count[0]` stuck at 0 and `roles_set` set without waiting for
+  the quiet count. Neither was seen to change a port; a bench of their own was
+  not written, since the bench is held for this release.
+* The unit's global routing stage runs no antenna repair in release 1.1: with
+  the trunk's nets kept on Metal4 to TopMetal1 the repair stopped in the
+  global router (GRT-0183). The ECO and the patch repair antennas on the global
+  route of each of their routes instead, and when the same fault stops that
+  repair (once in T36) they keep its diodes and route globally again.
+* The unit's ECO stalled in release 1.0 (T33, route 4) and in T35 (route 3),
+  each time in the detailed route after a round of antenna diodes, in a
+  guide-tiles worker that set up its rule checker for over 20 minutes. The
+  stall guard ended both, and the ECO handed on its best finished route. The
+  ECO now repairs antennas on the global route first, and T36's routes and
+  patch all finished with fewer, smaller rounds after the detailed route. What
+  in the router makes one worker so slow was not found; the guard stays as a
+  net (`runs/runs.rst`, *T35*, *T36*).
+* The unit's hold margin in release 1.0 is thin: +0.0038 ns at the fast
+  corner on `u_west.input_beat[6]` into `u_pkt.load_left[6]`, in sign-off and
+  in the flat check (+0.004 ns). T36 signs off with +0.047 ns.
 * The kit's density rules are not run: the unit is handed over without metal
   fill, which the chip's fill provides (`doc/integration.rst`).
 * The ECO keeps its slew and capacitance margins of 20%. They cost 80 um2 in
@@ -212,13 +218,14 @@ Use
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: sign-off of function (design, bench, mutants, coverage) at both levels, the partition flow through global placement with its checks, the early timing checks of both levels and the floorplan checks of both placed levels |
-| `make -k signoff` | both levels from a clean checkout to GDS with the ECO and the patch, `signoff run` of each, then the project's own scripts (hours; outside CI) |
+| `make -k signoff` | both levels from a clean checkout to GDS with the ECO and the patch, `signoff run` of each, then the project's own scripts (hours; outside CI; serial only, since under `-j` a level's ECO looks for the routed database before the route target has made it) |
 | `make line-eco`, `make vpu-eco` | the flow of each level to its final database and GDS |
 | `make views` | the hand-off views of both levels in `build/views` |
 | `make scan-shift`, `make xsim` | scan flush through every chain and the four-state reset check on the final netlists |
 | `make flat-timing`, `make power`, `make ir-drop` | flat timing across the hierarchy, power ratios, static IR drop of the three workloads with tap currents |
 | `make power-branches`, `make cell-breakdown` | power by level, block, clock branch and cell class; cell counts by class at every stage, and the nets, endpoints and layers behind the top's repeaters, hold cells and diodes |
 | `make isolation` | the registers of lines out of service that still toggle in the two-line run, from the RTL |
+| `make spare-lists` | the spare cells of both final databases by name, cell and place, for the integration notes |
 | `make bench`, `make mutants`, `make coverage` | the bench, its mutation test and its coverage through `signoff` |
 | `make model` | the Murphi models (outside CI) |
 
