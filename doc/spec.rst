@@ -525,82 +525,97 @@ Power budget
 
 The budget below is by item at the typical corner. Release 1.0's figures are
 from ``make power-branches`` on L31 and T33 as rebuilt (*Runs*, *Release 1.0
-rebuilt on a new machine*), and release 1.1's are planned from the trials of
-each change. Full load is 102.4 mW, and release 1.1 plans about 96 mW, for which
-12% is 11.5 mW and 55% is 52.8 mW.
+rebuilt on a new machine*). Release 1.1's were planned from the trials of
+each change, at about 96 mW of full load, and then measured on T36. Release
+1.0's full load is 102.4 mW.
 
 .. list-table:: Idle
    :header-rows: 1
-   :widths: 40 15 15 30
+   :widths: 34 12 12 12 30
 
    * - item
      - release 1.0 (mW)
-     - release 1.1 (mW)
+     - release 1.1 planned (mW)
+     - T36 on L32 (mW)
      - what changes it
    * - unit's trunk: clock buffers and leaves
      - 3.44
      - 2.5
+     - 3.21
      - the balanced trunk, leaves sized by load
    * - unit's trunk: delay stages and dummy loads
      - 1.83
      - 0.45
+     - 0.52
      - one chain for the unit's registers, no dummy loads
-   * - unit's trunk: register clock pins (611 registers)
+   * - unit's trunk: register clock pins
      - 3.02
      - 2.74
+     - 2.48
      - ``east_data`` behind its gate
    * - unit's trunk, in all
      - 8.35
      - 5.7
-     - the target is 4.15, so about 300 more registers must leave the ungated
-       tree (the decoder's settings and load counters, the sequencer's
-       registers that no wake reads)
+     - 6.27
+     - the target is 4.15; gating about 270 more registers (the decoder's
+       settings and load counters, the sequencer's registers that no wake
+       reads) was tried and not kept
    * - partitions' ungated branches, four
      - 3.64
      - 2.5
-     - the row group's chain below its gate, the input group held only into
-       the port-skew window
+     - 2.06
+     - the release 1.1 tree (the row group's chain below its gate and the
+       input group held only into the port-skew window were tried and not
+       kept)
    * - the unit's other cells (gated groups, hold cells, repeaters, logic)
      - 2.46
      - 2.1
+     - 2.27
      - fewer hold cells at the tree
    * - all cells
      - 14.46
      - 10.3
-     - 10.7% of 96 mW
+     - 10.59
+     - 10.7% of 96 mW planned, 11.3% of 93.4 mW measured
 
 .. list-table:: Two lines in service
    :header-rows: 1
-   :widths: 40 15 15 30
+   :widths: 34 12 12 12 30
 
    * - item
      - release 1.0 (mW)
-     - release 1.1 (mW)
+     - release 1.1 planned (mW)
+     - T36 on L32 (mW)
      - what changes it
    * - two partitions in service: MAC
      - 15.6
      - 12.6
+     - 14.59
      - operand registers of lines out of service held
    * - two partitions in service: clock tree and the rest
      - 15.2
      - 12.6
+     - 12.26
      - the shallower tree, no dummy loads
    * - two partitions out of service
      - 2.8
      - 2.3
+     - 1.69
      - their ungated branches as in idle
    * - the unit's own cells
      - 27.0
      - 23.3
+     - 21.55
      - the trunk as in idle, the broadcast lanes of lines out of service held
-       (about half of ``tone_data``'s repeaters stop)
    * - all cells
      - 60.6
      - 50.8
-     - 52.9% of 96 mW
+     - 50.09
+     - 52.9% of 96 mW planned, 53.6% of 93.4 mW measured
 
-The figures for release 1.1 are plans, not measurements; the release's own
-``make power`` and ``make power-branches`` replace them.
+The measured figures are ``make power-branches`` on run T36 with the partition
+of run L32 (*Runs*, *T36*), at the typical corner with the locked bench's
+activity. Full load is 93.4 mW there.
 
 Clock tree
 ----------
@@ -757,49 +772,74 @@ Size
 ~~~~
 
 The requirements estimate 18,000 placed instances a partition and 13,000 for the
-top's own logic, about 85,000 in all. The routed unit holds about 147,900 (runs
-L31 and T32, ``runs/cells.txt``), and the breakdown shows where they come from:
+top's own logic, about 85,000 in all. The routed unit of release 1.0 held
+147,880 (runs L31 and T33, ``runs/cells.txt``) and that of release 1.1 holds
+134,226 (runs L32 and T36, ``runs/cells_T36.txt``). The breakdown shows where
+they come from:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20
+   :widths: 40 15 15 15 15
 
    * - class
-     - partition
-     - top's own
+     - partition 1.0
+     - partition 1.1
+     - top's own 1.0
+     - top's own 1.1
    * - logic
      - 18,343
+     - 18,699
      - 10,392
-   * - flip-flops
+     - 10,100
+   * - flip-flops, spare flops included
      - 2,512
+     - 2,531
      - 2,600
+     - 2,610
    * - tie cells, mostly on flops' unused reset pins
      - 2,770
+     - 447
      - 3,235
+     - 573
    * - buffers and inverters from synthesis
      - 2,203
+     - 2,192
      - 1,840
+     - 1,603
    * - repair buffers and long-wire repeaters
      - 2,360
-     - 5,536
+     - 2,415
+     - 5,533
+     - 5,567
    * - clock buffers, inverters and gates
      - 1,052
-     - 1,343
+     - 900
+     - 1,331
+     - 969
    * - hold cells
      - 448
-     - 1,193
+     - 198
+     - 1,221
+     - 440
    * - antenna diodes
      - 276
-     - 1,924
+     - 207
+     - 1,872
+     - 2,008
    * - placed instances
      - 29,964
-     - 28,063
+     - 27,589
+     - 28,024
+     - 23,870
 
-The logic and flops alone come to 20,855 and 12,992, close to the estimates. The
-kit's flops all carry a reset pin, so every flop without a reset takes a tie
-cell, and the top's long band nets take repeaters every 500 um; these two
-classes and the clock tree make most of the difference. We therefore plan the
-unit at about 148,000 placed instances.
+The logic and flops alone come to about 21,000 a partition and 13,000 for the
+top, close to the estimates. The kit's flops all carry a reset pin, so every
+flop without a reset needs a tie cell; release 1.1 shares each tie among up to
+eight pins within 50 um, which took about 11,900 cells out of the unit. The
+shorter trees and the balanced trunk took about 1,000 clock cells and 1,800 hold
+cells out. The top's long band nets still take a repeater about every 500 um.
+We therefore plan the unit at about 135,000 placed instances, spare cells (1% of
+the logic) included, against release 1.0's 148,000.
 
 Partitions route on Metal1 to Metal5, with their grid on Metal5 and TopMetal1.
 The top routes up to TopMetal1 and feeds each rail from six TopMetal2 taps,

@@ -156,14 +156,22 @@ while {[llength $queue]} {
 }
 
 # Registers that no trace reached would leave clock pin power out of every branch.
+# The spare flops' clock pins are tied, so they stand apart.
 set untraced 0
+set spares 0
 dict for {name flag} $registers {
-    if {![dict exists $branch_of $name]} {
+    if {[dict exists $branch_of $name]} {
+        continue
+    }
+    if {[regexp {^spare_\d+_\d+_} [lindex [split $name /] end]]} {
+        incr spares
+    } else {
         incr untraced
     }
 }
 set text "[dict size $branch_of] clock cells and register clock pins traced from clk_core and tck,\
-    $untraced registers not reached; other clock sinks: [join [lmap {sink count} $other_sinks {string cat $sink " " $count}] {, }]"
+    $untraced registers not reached and $spares spare flops apart; other clock sinks:\
+    [join [lmap {sink count} $other_sinks {string cat $sink " " $count}] {, }]"
 if {$untraced} {
     fail $text
 } else {

@@ -107,46 +107,78 @@ Release 1.1
 -----------
 
 Release 1.1 recovers power and area on release 1.0's function, outlines, pins,
-modes and limits. Its changes are on main and have been run only in trials; it
-is not built from a clean checkout and not signed off. Release 1.0 stays
-buildable from commit 4945186 (its records end at commit 13f9dca).
+modes and limits. Release 1.0 stays buildable from commit 4945186 (its records
+end at commit 13f9dca). Release 1.1's changes are on main and were built as
+runs L32 (partition) and T36 (unit, on L32's views) at commit a7f554c, in a
+build folder that went stage by stage through the make targets, with the key
+and stamp settings that their records give. Release 1.1 is not yet built from
+a clean checkout and `signoff run --release` was not run on it.
 
-| target | release 1.0 (L31, T33) | release 1.1 target | state on main |
+| target | release 1.0 (L31, T33, commit 4945186) | release 1.1 target | L32 and T36 (commit a7f554c) |
 |---|---|---|---|
-| idle cell power | 14.1% of full load | at most 12% | not measured |
-| two-line cell power | 59.3% of full load | at most 55% | not measured |
-| full-load cell power | 102.5 mW | below 102.5 mW | not measured |
-| ungated clock trunk in idle | 8.3 mW (T32) | at most 4.15 mW | not measured; clock cells alone 3.89 mW on a placed trial (estimate) |
-| placed instances in the unit | about 147,900 | at most 137,000 with spare cells | not measured; about 136,900 projected from trials |
-| sign-off, `--release` and the project's scripts | pass at both levels | pass at both levels | not run |
+| idle cell power | 14.1% of full load | at most 12% | 11.3% (10.59 of 93.39 mW) |
+| two-line cell power | 59.3% of full load | at most 55% | 53.6% (50.08 mW) |
+| full-load cell power | 102.5 mW | below 102.5 mW | 93.4 mW |
+| ungated clock trunk in idle | 8.35 mW (T33 rebuilt) | at most 4.15 mW | 6.27 mW, not met (`signoff/pending`) |
+| placed instances in the unit | 147,880 | at most 137,000 with spare cells | 134,226 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | every design check passes at both levels; the record of release 1.0's figures fails until it is written again |
+| `--release` and the project's scripts | pass at both levels | pass at both levels | not run, but for `make power`, `make power-branches` and `make cell-breakdown` |
 
-What changed, each tried on its own in a trial (`runs/runs.rst`, *Release 1.1
-trials*):
+The power figures are `make power` and `make power-branches` on the sign-off
+netlists and extraction of L32 and T36 (`runs/power/T36.txt`), and the
+instance counts `make cell-breakdown` (`runs/cells_T36.txt`, against
+`runs/cells.txt` for release 1.0). Sign-off figures: the partition +0.027 /
++0.020 ns of setup and hold, the unit +0.172 / +0.047 ns.
+
+What changed (`runs/runs.rst`, *Release 1.1 trials*, *L32*, *T35*, *T36*):
 
 * The partition's clock tree has no dummy loads, at most eight loads on every
   clock net, leaves sized by load and one delay chain for each ungated group
-  (1,028 to about 820 clock cells, insertion 2.45 to 1.95 ns at slow).
+  (1,052 to 900 clock cells, its registers' mean 2.41 to 1.92 ns after the
+  clock pin at slow).
 * The unit's trunk is a balanced tree of its own from the clock port to the
-  four partition pins; the unit's registers hang on one branch with one delay
-  chain at its head (the registers' mean at slow 5.18 to about 2.8 ns).
+  four partition pins (0.88 ns at slow); the unit's registers hang on one
+  branch with one delay chain at its head (their mean 5.18 to 2.76 ns).
 * The broadcast lane and the partitions' operand registers of a line out of
-  service are not loaded (`make isolation` checks this on the RTL).
-* Tie cells are shared, at most eight pins within 50 um; spare-cell clusters
-  (about 1% of the logic) and decap before routing are placed at both levels.
+  service are not loaded (`make isolation` checks this on the RTL), and the
+  east output registers sit behind a gate opened by a waiting beat.
+* Tie cells are shared, at most eight pins within 50 um (14,315 to 2,361 in
+  the unit); spare-cell clusters (about 1% of the logic, listed in
+  `doc/integration.rst`) and decap before routing are placed at both levels.
+* The unit's ECO and patch repair antennas on the global route ahead of each
+  detailed route; the patch legalizes a resized fixed cell with the other
+  changes.
 
 Open items
 ----------
 
-No sign-off limit is unmet at either level of release 1.0. `signoff/pending`
-holds one row of the project's own checks for release 1.1: the partition's
-placed utilization on the held outline (50.6% against 53 +- 2, the
-floorplan check on the CI flow's placed partition), since shared ties take
-about 17,500 um2 of cells out of the same core. What stays open or was not
-done:
+No sign-off limit is unmet at either level of release 1.0 or of L32 and T36.
+`signoff/pending` holds two rows of the project's own for release 1.1:
 
+* The partition's placed utilization on the held outline, 50.6% against
+  53 +- 2 (the floorplan check on L32's placed partition), since shared ties
+  take about 17,500 um2 of cells out of the same core. The review proposes 12
+  rows less at the partition's south end, which would move neither the unit's
+  outline nor its pins; release 1.1 keeps the outline.
+* The ungated trunk in idle, 6.27 mW against the target of 4.15 mW, after
+  the attempts below.
+
+What stays open or was not done:
+
+* Release 1.1 is not built from a clean checkout. A clean `make -k signoff`
+  of commit a7f554c reproduced L32's synthesis and ECO byte for byte, but had
+  not reached the unit when this record was written. The record of sign-off
+  figures (`runs/signoff.csv`) still holds release 1.0's, so both levels' sign-off
+  fails on it until `signoff run --record` is run on the release's build.
+* The hand-off views and the integration notes' clock arrivals and
+  `east_ready` window are still release 1.0's. The unit's registers now sit
+  about 2.4 ns earlier (`doc/design_review.rst`, 23), so a chip must take
+  release 1.1's views, which its clean build will write.
 * Release 1.1's trunk budget: the ungated trunk's loads, added up by the
   review of the release 1.1 plan, come to 3.6 to 4.9 mW in idle against 4.15 mW
-  (`doc/design_review.rst`, 21). Of its cuts, the east output registers went
+  (`doc/design_review.rst`, 21), and T36 measures 6.27 mW: trunk buffers 2.36,
+  leaf buffers 0.85, delay stages 0.52 and the clock pins of 499 registers
+  2.48 mW. Of its cuts, the east output registers went
   behind a gate. The row group's delay below its gate and the partitions' input
   groups held only into the port-skew window saved about 0.06 mW a partition
   on a trial to global routing and cost 0.1 ns of port skew, and were not kept.
