@@ -2,8 +2,9 @@ include = "signoff/vpu.limits.toml"
 design = "designs/vpu.json"
 # The mutation proofs of the sequencer's role logic take about 12 s of the
 # prover's time, near its time-out, and one was left undecided on a loaded
-# machine (CI run on the release 1.1 RTL); the time-outs are doubled.
-patience = 2
+# machine (CI run on the release 1.1 RTL), and again with the time-outs doubled
+# beside two flow runs; the time-outs are four times the default.
+patience = 4
 
 [files]
 synth = "build/flow/vpu/results/ihp-sg13g2/vpu/base/1_2_yosys.v"
