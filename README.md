@@ -165,9 +165,11 @@ No sign-off limit is unmet at either level of release 1.0 or of L32 and T36.
 
 What stays open or was not done:
 
-* Release 1.1 is not built from a clean checkout. A clean `make -k signoff`
-  of commit a7f554c reproduced L32's synthesis and ECO byte for byte, but had
-  not reached the unit when this record was written. The record of sign-off
+* Release 1.1 is not built from a clean checkout to its end. A clean
+  `make -k signoff` of commit a7f554c reproduced L32's final database and
+  T36's routed database byte for byte, and T36's first ECO route line for
+  line, and was ended in the unit's ECO (`runs/runs.rst`, *Release 1.1 from a
+  clean checkout (started)*). The record of sign-off
   figures (`runs/signoff.csv`) still holds release 1.0's, so both levels' sign-off
   fails on it until `signoff run --record` is run on the release's build.
 * The hand-off views and the integration notes' clock arrivals and
