@@ -2,31 +2,31 @@ name,figure,value
 vpu,bench_drop_to_swap_cycles,2529
 vpu,bench_symbol_cycles,2048
 vpu,bench_tone_latency_cycles,9
-vpu,cell_area_um2,439533
+vpu,cell_area_um2,398500
 vpu,core_area_um2,8.88355e+06
 vpu,die_area_um2,9.01867e+06
 vpu,excepted_endpoints,262
 vpu,exceptions,10
-vpu,hold_slack_ns,0.003773
+vpu,hold_slack_ns,0.046831
 vpu,max_delays_ns,8.51
 vpu,period_ns,8.51
-vpu,power_mw,98.3837
-vpu,setup_slack_ns,0.133467
-vpu,synth_cells,15818
-vpu,timed_endpoints,20302
-vpu,wire_length_um,3.06184e+06
+vpu,power_mw,88.9528
+vpu,setup_slack_ns,0.172082
+vpu,synth_cells,15208
+vpu,timed_endpoints,20350
+vpu,wire_length_um,3.05265e+06
 vpu_line,bench_drop_to_swap_cycles,2529
 vpu_line,bench_symbol_cycles,2048
 vpu_line,bench_tone_latency_cycles,9
-vpu_line,cell_area_um2,424156
+vpu_line,cell_area_um2,400886
 vpu_line,core_area_um2,1.08852e+06
 vpu_line,die_area_um2,1.11436e+06
 vpu_line,excepted_endpoints,0
 vpu_line,exceptions,4
-vpu_line,hold_slack_ns,0.039507
+vpu_line,hold_slack_ns,0.020096
 vpu_line,period_ns,8.51
-vpu_line,power_mw,16.7851
-vpu_line,setup_slack_ns,0.109321
-vpu_line,synth_cells,24397
-vpu_line,timed_endpoints,16497
-vpu_line,wire_length_um,1.25079e+06
+vpu_line,power_mw,15.4782
+vpu_line,setup_slack_ns,0.026615
+vpu_line,synth_cells,24713
+vpu_line,timed_endpoints,16536
+vpu_line,wire_length_um,1.23323e+06

@@ -121,7 +121,7 @@ a clean checkout and `signoff run --release` was not run on it.
 | full-load cell power | 102.5 mW | below 102.5 mW | 93.4 mW |
 | ungated clock trunk in idle | 8.35 mW (T33 rebuilt) | at most 4.15 mW | 6.27 mW, not met (`signoff/pending`) |
 | placed instances in the unit | 147,880 | at most 137,000 with spare cells | 134,226 |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | every design check passes at both levels; the record of release 1.0's figures fails until it is written again |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | L32: SIGNOFF PASS, 27 checks (with `--record`). T36: every check of the design passed in its first run, which failed only on release 1.0's record; its `--record` run then failed the mutation test alone, on a prover time-out on a loaded machine |
 | `--release` and the project's scripts | pass at both levels | pass at both levels | not run, but for `make power`, `make power-branches` and `make cell-breakdown` |
 
 The power figures are `make power` and `make power-branches` on the sign-off
