@@ -170,8 +170,10 @@ What stays open or was not done:
   T36's routed database byte for byte, and T36's first ECO route line for
   line, and was ended in the unit's ECO (`runs/runs.rst`, *Release 1.1 from a
   clean checkout (started)*). The record of sign-off
-  figures (`runs/signoff.csv`) still holds release 1.0's, so both levels' sign-off
-  fails on it until `signoff run --record` is run on the release's build.
+  figures (`runs/signoff.csv`) now holds L32's and T36's, which a clean build
+  that reproduces them meets. `signoff run --release`, `make views` and the
+  project's scripts other than the power and cell reports were not run on
+  release 1.1.
 * The hand-off views and the integration notes' clock arrivals and
   `east_ready` window are still release 1.0's. The unit's registers now sit
   about 2.4 ns earlier (`doc/design_review.rst`, 23), so a chip must take
