@@ -189,6 +189,11 @@ What stays open or was not done:
   Gating 273 more of the unit's registers passed the bench but left the
   mutation test at 25 of 30, and was not kept (`runs/runs.rst`, *Release 1.1
   trials*).
+* The unit's mutation test is near its bar. One sequencer mutant
+  (`roles_set_next` after `quiet_ok` stuck at 1) passes only when sign-off's
+  analysis sets it aside as changing the SRAMs' idle pins alone; on a loaded
+  machine, or with longer time-outs, that analysis did not finish and the
+  test failed at 25 of 30 (`runs/runs.rst`, *T36*).
 * The locked bench does not catch two mutants of the sequencer that the
   gating trial's draw showed, on release 1.0's RTL as on the trial's:
   `u_seq.setup_count[0]` stuck at 0 and `roles_set` set without waiting for
