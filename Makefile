@@ -62,8 +62,12 @@ ci-flow: line-ci
 	$(MAKE) early-top VIEW_SOURCE=3_6_place_repair_timing
 	$(MAKE) vpu-check VIEW_SOURCE=3_6_place_repair_timing
 
+# The unit's mutation test runs first and alone: beside the other jobs its
+# analysis of one sequencer mutant did not finish in time, and the test failed
+# at 25 of 30 where it passes alone.
 ci:
-	$(MAKE) -j 5 --output-sync=target bench-line bench-top mutants-line mutants-top coverage test-check-arcs ci-flow
+	$(MAKE) mutants-top
+	$(MAKE) -j 4 --output-sync=target bench-line bench-top mutants-line coverage test-check-arcs ci-flow
 
 # The timing views' check arcs with the derates (flow/check_arcs.tcl)
 test-check-arcs:
