@@ -62,11 +62,13 @@ ci-flow: line-ci
 	$(MAKE) early-top VIEW_SOURCE=3_6_place_repair_timing
 	$(MAKE) vpu-check VIEW_SOURCE=3_6_place_repair_timing
 
-# The unit's mutation test runs first and alone: beside the other jobs its
-# analysis of one sequencer mutant did not finish in time, and the test failed
-# at 25 of 30 where it passes alone.
+# CI leaves out the unit's mutation test, which make mutants and sign-off run.
+# Its verdict turns on one sequencer mutant that the tool sets aside only when
+# its analysis ends within a CPU limit of 17 s, which patience does not raise.
+# That analysis's prover took 13.1 s in a test that passed, and the whole
+# command 17.9 to 20.0 s of CPU in three runs on this machine while a flow ran,
+# so the same RTL and bench gave 26 or 25 of 30.
 ci:
-	$(MAKE) mutants-top
 	$(MAKE) -j 4 --output-sync=target bench-line bench-top mutants-line coverage test-check-arcs ci-flow
 
 # The timing views' check arcs with the derates (flow/check_arcs.tcl)

@@ -1,10 +1,8 @@
 include = "signoff/vpu.limits.toml"
 design = "designs/vpu.json"
-# The mutation test's analysis of the sequencer's role-logic mutant is near its
-# time-out, and the mutant was left a survivor on a loaded machine (CI run on
-# the release 1.1 RTL); the time-outs are doubled. With four and eight times
-# the default the same mutant stayed a survivor on a quiet machine, and with
-# two it was set aside as in CI.
+# Every tool's time-out is doubled for the unit's size. The CPU limit of the
+# mutation test's set-aside analysis stays at 17 s with patience 2 and 8 alike
+# (README, Open items).
 patience = 2
 
 [files]
