@@ -1,10 +1,10 @@
 # HAND-OFF VIEWS
 # The views are written from the final databases and the sign-off runs that
 # read them. Nothing here starts a flow step, so a missing input stops the target.
-# The runs named by default are those of release 1.0, which a make signoff of a
+# The runs named by default are those of release 1.1, which a make signoff of a
 # clean checkout builds.
-VIEWS_RUN_LINE ?= L31
-VIEWS_RUN_TOP ?= T33
+VIEWS_RUN_LINE ?= L32
+VIEWS_RUN_TOP ?= T36
 VIEWS_SIGNOFF_LINE ?= $(PROJECT_ROOT)/build/signoff/vpu_line
 VIEWS_SIGNOFF_TOP ?= $(PROJECT_ROOT)/build/signoff/vpu
 
