@@ -1,22 +1,28 @@
 Integration notes
 =================
 
-``vpu`` goes into the chip as one hard block, with the four hardened ``vpu_line``
-partitions and all twelve SRAMs inside it. We hand over release 1.0: the
-views of the partition's run L31 and the unit's run T33, both built by ``make
-signoff`` from a clean checkout of commit 4945186. ``make views`` wrote all 27
-of them there, and ``build/views/MANIFEST.txt`` names the run and the commit of
-each file (see `Hand-off views`_). Sign-off of L31 passes 28 checks in that
-checkout and sign-off of T33 passes 31, and ``signoff run --release`` passes on
-both. What is left open is listed in *honeyberry-vpu*, section *Open items*.
+``vpu`` goes into the chip as one hard block, with the four hardened
+``vpu_line`` partitions and all twelve SRAMs inside it. We hand over release
+1.1: the views of the partition's run L32 and the unit's run T36, both built by
+``make signoff`` from a clean checkout of commit COMMIT. ``make views`` writes
+all 27 of them, and ``build/views/MANIFEST.txt`` names the run and the commit of
+each file (see `Hand-off views`_). The sign-off runs of L32 and T36 in their own
+build folder give PASS for the partition (27 checks) and FAIL for the unit,
+which passes 29 checks and fails the mutation test with 25 of 30 mutants caught.
+Sign-off of the clean checkout gives SIGNOFF for the partition and SIGNOFF for
+the unit, and ``signoff run --release`` gives SIGNOFF. What is left open is
+listed in *honeyberry-vpu*, section *Open items*.
 
 What the ports do is specified in *Interface of vpu*. Here we give what the
 chip's floorplan, supplies, clock tree, resets and test need from it. Every
-figure below is from L31 or T33 unless it names an older run. We checked the
-outline, the pins and the supply taps against the LEF and the east pin table of
-T33, which equal T32's but for their first line, and they are unchanged since
-run T16. Two results were not measured again on L31, T32 and T33, and they keep
-the runs they come from:
+figure below is from L32 or T36 unless it names an older run. Release 1.1 keeps
+release 1.0's outline, pins and supply taps. We checked them against the LEF and
+the east pin table of T36, and they are unchanged since run T16. The unit's
+clock arrivals have changed, and a chip tree balanced on release 1.0's views
+does not fit release 1.1 (see `Boundary timing`_). ``make ir-drop`` fails on L32
+and T36 on the partition's VDD drop (see `Supplies`_). Two results were not
+measured again on L31 and T33 or on L32 and T36, and they keep the runs they
+come from:
 
 * the hold of ``east_ready`` with the budgets counted from the mean over every
   register, partitions included (L19 and T16),
@@ -26,7 +32,7 @@ Outline and blockages
 ---------------------
 
 The die is 4,247.04 x 2,123.52 um, a 2:1 rectangle with its origin at the lower
-left corner. The outline has been frozen since run T11, and run T33 is built on
+left corner. The outline has been frozen since run T11, and run T36 is built on
 it. The four partitions stand in one row along the north edge, line 0 at the
 west, and the unit's own logic and staging SRAMs fill the band along the south
 edge.
@@ -35,7 +41,7 @@ The unit routes signals on Metal1 to TopMetal1. Its grid has Metal1 rails,
 vertical TopMetal1 stripes (4 um wide every 60 um) and horizontal TopMetal2
 stripes (10 um wide every 60 um, the longest from x = 18.08 to 4,222.08 um). The
 partitions route on Metal1 to Metal5 and have their supply pins on TopMetal1. The
-LEF of run T33 obstructs every layer from Metal1 to TopMetal2 over the whole
+LEF of run T36 obstructs every layer from Metal1 to TopMetal2 over the whole
 outline, except a strip of 9.87 um along the north edge (above y = 2,113.65 um).
 The chip must route no signal over the unit.
 
@@ -46,7 +52,7 @@ Signal pins are 0.24 x 1.0 um shapes at the die edge, on Metal3 on the west and
 east edges and on Metal4 on the south edge. Buses run with bit 0 first, from
 south to north on the side edges and from west to east on the south edge. The
 north edge has supply taps only. The positions below are pin centres in the LEF
-of run T33.
+of run T36.
 
 The west pins are centred on the north band, at a pitch of 1.26 um and
 x = 0.50 um. Line l's tone is ``west_data[24l+23:24l]``, real part in the upper
@@ -128,7 +134,7 @@ the reset, the TAP and the scan outputs east of it.
 Supplies
 --------
 
-In the LEF of run T33 each rail has six taps on TopMetal2, three on each long
+In the LEF of run T36 each rail has six taps on TopMetal2, three on each long
 edge, centred at x = 707.84, 2,123.52 and 3,539.20 um. Each tap is a 20 x 10 um
 piece of the rail's outermost TopMetal2 stripe, and the taps are the unit's only
 supply pins.
@@ -160,14 +166,13 @@ the LEF obstructs TopMetal1 below it. A feed to the inner row therefore cannot
 come straight in from the edge on either layer, and it has to be planned on the
 unit's GDS.
 
-The tap currents below come from ``make ir-drop`` on runs L31 and T33 (*Power and
-static IR drop of the three workloads on L31 and T33*). They are estimates at the
-typical corner (1.20 V, 25 C) with SRAM power from the SRAM's Liberty model
-alone. Full load is the correction window of the workload run (four lines, every
-tone, a leave correction running), 112.65 mW in all. Idle has quiet symbols on
-every line with the detectors running (14.48 mW), and the two-line workload has
-lines 2 and 3 dropped (60.63 mW). Currents are in mA, and the last row gives the
-total that the report finds on the taps of each rail.
+The tap currents below come from ``make ir-drop`` on runs L32 and T36. They are
+estimates at the typical corner (1.20 V, 25 C) with SRAM power from the SRAM's
+Liberty model alone. Full load is the correction window of the workload run
+(four lines, every tone, a leave correction running), 103.14 mW in all. Idle has
+quiet symbols on every line with the detectors running (10.61 mW), and the
+two-line workload has lines 2 and 3 dropped (50.23 mW). Currents are in mA, and
+the last row gives the total that the report finds on the taps of each rail.
 
 .. list-table::
    :header-rows: 1
@@ -181,83 +186,96 @@ total that the report finds on the taps of each rail.
      - VSS idle
      - VSS two
    * - north, 707.84
-     - 24.22
-     - 1.54
-     - 14.60
-     - 22.59
-     - 1.36
-     - 12.88
+     - 22.41
+     - 1.02
+     - 12.51
+     - 20.89
+     - 0.88
+     - 11.04
    * - north, 2,123.52
-     - 20.95
-     - 1.34
-     - 9.63
-     - 23.78
-     - 1.70
-     - 11.22
+     - 19.39
+     - 0.85
+     - 8.07
+     - 21.94
+     - 1.10
+     - 9.40
    * - north, 3,539.20
-     - 22.74
-     - 1.28
-     - 5.96
-     - 20.83
-     - 1.53
-     - 7.07
+     - 21.05
+     - 0.76
+     - 4.73
+     - 19.18
+     - 0.97
+     - 5.72
    * - south, 707.84
-     - 8.17
-     - 2.57
-     - 6.49
-     - 8.36
-     - 2.57
-     - 6.36
+     - 7.22
+     - 2.12
+     - 5.14
+     - 7.43
+     - 2.15
+     - 5.01
    * - south, 2,123.52
-     - 10.41
-     - 3.08
-     - 8.01
-     - 10.66
-     - 2.93
-     - 7.66
+     - 9.37
+     - 2.53
+     - 6.69
+     - 9.65
+     - 2.42
+     - 6.39
    * - south, 3,539.20
-     - 7.38
-     - 2.26
-     - 5.85
-     - 7.66
-     - 1.98
-     - 5.32
+     - 6.50
+     - 1.55
+     - 4.72
+     - 6.85
+     - 1.33
+     - 4.31
    * - all six
-     - 93.87
-     - 12.06
-     - 50.53
-     - 93.88
-     - 12.06
-     - 50.53
+     - 85.95
+     - 8.84
+     - 41.86
+     - 85.95
+     - 8.84
+     - 41.86
 
-The north taps carry about 72% of the full-load current, because the
+The north taps carry 72 to 73% of the full-load current, because the
 partitions stand along the north edge. At idle the south taps carry the larger
-part, since the top's own cells and SRAMs then draw 10.83 of the 14.48 mW.
+part, since the top's own cells and SRAMs then draw 8.54 of the 10.61 mW.
 
 The specification's static drop limit of 2% per rail at 1.25 times full load is
 shared out as 1.2% for the top and 0.4% for the partition at full load. With
-ideal supplies at the six taps, ``make ir-drop`` on L31 and T33 gives these
-drops:
+ideal supplies at the six taps, ``make ir-drop`` gives these drops on L32 and
+T36, beside those of release 1.0 (L31 and T33):
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 18 18 18 18
 
    * - drop
-     - VDD
-     - VSS
+     - VDD, L32 and T36
+     - VSS, L32 and T36
+     - VDD, L31 and T33
+     - VSS, L31 and T33
    * - top at full load (limit 1.2%)
+     - 6.75 mV, 0.562%
+     - 5.02 mV, 0.419%
      - 5.89 mV, 0.491%
      - 6.40 mV, 0.533%
    * - partition at full load (limit 0.4%)
+     - 6.69 mV, 0.557%
+     - 1.78 mV, 0.149%
      - 3.55 mV, 0.296%
      - 2.36 mV, 0.197%
    * - total at 1.25 times full load (limit 2%)
+     - 10.72 mV, 0.894%
+     - 6.28 mV, 0.523%
      - 7.36 mV, 0.614%
      - 8.00 mV, 0.666%
 
-The total is worst at the top's own cells on both rails. The chip's own drop up
-to the taps adds to these figures.
+``make ir-drop`` fails on L32 and T36, because the partition's VDD drop at full
+load is 0.557% against its share of 0.4%. The worst point lies near the
+partition's lower left corner, at ``u_mac`` cells about (6.9, 41.3) um from its
+origin, where the partition's sign-off also finds its worst VDD drop. The totals
+still meet 2%, and the total on VDD is worst in ``u_line1``, where on VSS it is
+worst at the top's own cells. The chip's own drop up to the taps adds to these
+figures.
 
 Boundary timing
 ---------------
@@ -317,29 +335,35 @@ The budgets count from the mean clock arrival at the unit's own registers, not
 from the clock pin, as sign-off counts them (``signoff help timing``). The
 partitions' registers are not part of that mean. The constraints give each
 budget against the clock pin of the one register that is nearest to that mean at
-all three corners. Sign-off of run T33 measures these mean arrivals, and in
-``func`` every ``clk_core`` port register is clocked within 0.5 ns of the mean:
+all three corners. Sign-off of run T36 measures these mean arrivals, and in
+``func`` every ``clk_core`` port register is clocked within 0.5 ns of the mean.
+Release 1.0's means (run T33) are given beside them, because release 1.1 moved
+them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 22 20 18 20 20
 
    * - corner
      - ``clk_core`` mean arrival
      - ``tck`` mean arrival
      - worst ``clk_core`` port register offset in ``func``
+     - ``clk_core`` mean arrival in release 1.0 (T33)
    * - slow, 1.08 V, 125 C
+     - 3.212 ns
+     - 0.684 ns
+     - 0.323 ns
      - 4.828 ns
-     - 0.793 ns
-     - 0.435 ns
    * - typical, 1.20 V, 25 C
+     - 2.018 ns
+     - 0.422 ns
+     - 0.222 ns
      - 2.978 ns
-     - 0.484 ns
-     - 0.267 ns
    * - fast, 1.32 V, -40 C
+     - 1.350 ns
+     - 0.271 ns
+     - 0.179 ns
      - 1.958 ns
-     - 0.309 ns
-     - 0.195 ns
 
 In ``func`` and ``mbist``, ``rst_n`` meets only the first stage of its two-flop
 synchronizer, bounded to one period (8.51 ns) with no hold check, so it may be
@@ -352,38 +376,54 @@ tree paths (table under `Hand-off views`_).
 The chip's tree must drive ``clk_core`` at the middle of the south edge and
 balance the chip's port registers against the unit's insertion, so that they are
 clocked near the mean arrival above. The clock then reaches the unit's pin
-earlier than those registers by about that mean arrival (4.828 ns at the slow
+earlier than those registers by about that mean arrival (3.212 ns at the slow
 corner). A register clocked early loses hold margin at the unit's inputs, and
 one clocked late loses setup on its outputs. The max clock tree path in the
-unit's Liberty (5.14 ns rising at the slow corner) reaches the partitions' own
-registers behind ``u_line2``'s clock pin, which come later than the unit's port
+unit's Liberty (3.69 ns rising at the slow corner) ends at the unit's own latest
+sinks, not inside a partition, and these come later than the unit's port
 registers. The Liberty's paths are written without derates, and the mean above
 is sign-off's, so the two are not compared here. A tree builder that balances a
 hard block on its max clock tree path must be set to aim at the mean arrival of
-the unit's port registers instead. ``tck`` needs
-no balancing against ``clk_core``, since every crossing between them is
-synchronized. In ``shift`` the same pin and tree carry ``clk_core`` at 25 MHz.
+the unit's port registers instead. ``tck`` needs no balancing against
+``clk_core``, since every crossing between them is synchronized. In ``shift``
+the same pin and tree carry ``clk_core`` at 25 MHz.
+
+A chip tree balanced on release 1.0's views is wrong for release 1.1. Release
+1.1 has a shallower tree in the partition and a new trunk in the unit, and the
+mean arrival of the unit's registers moved from 4.828 ns (T33) to 3.212 ns at
+the slow corner. The chip's port registers, balanced on release 1.0, would be
+clocked 1.616 ns too late at the slow corner, 0.960 ns at typical and 0.608 ns
+at fast. That is far more than the unit's margins, since sign-off of T36 leaves
+``east_ready`` 0.172 ns of setup at the slow corner and the east outputs
+0.092 ns of hold at the fast corner. The chip's tree must be balanced on the views of
+release 1.1 (L32 and T36) and on the mean arrivals in the table above.
 
 The east port's hold needs care. ``east_ready`` goes straight to the enables of
 the east output registers and the east skid, so it has a short path and a
 minimum input delay of 0 ns, and it must not change before the mean arrival of
-the unit's registers. In the Liberty of run T33, ``east_ready`` must be held
-4.05 ns after a ``clk_core`` edge at the unit's pin at the slow corner, 2.50 ns at
-typical and 1.69 ns at fast (the rising arcs, which are the larger). Sign-off of
-run T33 meets hold in every mode. The flat check of runs L31 and T33 counts the
-budgets from the top's own registers, as sign-off does (mean 4.828 ns over 2,489
+the unit's registers. In the Liberty of run T36, ``east_ready`` must be stable
+from 0.92 ns to 2.80 ns after a ``clk_core`` edge at the unit's pin at the slow
+corner, from 0.57 to 1.76 ns at typical and from 0.38 to 1.19 ns at fast. These
+are the setup arcs (-0.92, -0.57 and -0.38 ns) and the hold arcs, each the
+larger of its rising and falling arc. In release 1.0 (T33) the hold arcs were
+4.05, 2.50 and 1.69 ns. Sign-off of run T36 meets hold in every mode, and its
+worst hold on ``east_ready`` is +0.089 ns at the fast corner (into
+``u_east.east_first``). The flat check of runs L32 and T36 counts the budgets
+from the top's own registers, as sign-off does (mean 3.212 ns over 2,489
 registers at the slow corner), and passes hold in every mode at both corners.
-Its worst hold is +0.004 ns at the fast corner, on a path inside the unit
-(``u_west.input_beat[6]`` into ``u_pkt.load_left[6]``), so ``east_ready``
-has at least that margin. That worst hold is thin: a chip that times the unit
-flat with other derates or parasitics should look at that path first.
+Its worst hold is +0.020 ns at the fast corner, on a path inside ``u_line0``
+(``u_fetch.write_data[2]`` into bank A's SRAM data input), as in the partition's
+own sign-off, so ``east_ready`` has at least that margin in the flat check.
+That worst hold is thin: a chip that times the unit flat with other derates or
+parasitics should look at that path first.
 
 The flat check on runs L19 and T16 counted the budgets from the mean over every
 register, the partitions' included, which arrived 0.82 ns earlier at the slow
 corner (3.44 against 4.26 ns). It then found the hold from ``east_ready`` to
 ``u_east.east_data[96]`` 0.235 ns short at the slow corner and 0.003 ns short at
-fast. We have not measured this again on L31, T32 and T33. A chip tree balanced on
-such an earlier mean would leave a shortfall of the same kind.
+fast. We have not measured this again on any later run, L32 and T36 included. A
+chip tree balanced on such an earlier mean would leave a shortfall of the same
+kind.
 
 Resets
 ------
@@ -471,13 +511,13 @@ outside test mode.
 
    * - chains
      - through
-     - flops, runs L31 and T33
+     - flops, runs L32 and T36
    * - 0, 2, 4, 6
      - ``u_line0`` to ``u_line3``, partition chain 0
-     - 1,256
+     - 1,257
    * - 1, 3, 5, 7
      - ``u_line0`` to ``u_line3``, partition chain 1
-     - 1,256
+     - 1,255
    * - 8
      - the top's own flops
      - 1,244
@@ -485,13 +525,13 @@ outside test mode.
      - the top's own flops
      - 1,245
 
-The scan shift simulation on the final netlists of runs L31 and T33 flushed all
-ten chains and found each length equal to the stitched one (*Runs*, section
-*Release 1.0*), with ``rst_n`` held at 1 and ``trst_n`` at 0, as it did on T32.
-The final floorplan check of T33 reports the same lengths. They differ from those of runs L19 and T16 (up to 1,259 flops), so the
-test program must take its lengths from the netlist that it is given. A load
-takes one ``clk_core`` cycle a flop, so at 25 MHz (40 ns) the longest chain of
-run T33 loads in 1,256 x 40 ns = 50.2 us.
+The scan shift simulation on the final netlists of runs L32 and T36 flushed all
+ten chains and found each length equal to the stitched one, with ``rst_n`` held
+at 1 and ``trst_n`` at 0. The final floorplan check was not run on L32 and T36.
+The partition's chains differ from those of release 1.0 (1,256 each) and of runs
+L19 and T16 (up to 1,259 flops), so the test program must take its lengths from
+the netlist that it is given. A load takes one ``clk_core`` cycle a flop, so at
+25 MHz (40 ns) the longest chain of run T36 loads in 1,257 x 40 ns = 50.3 us.
 
 Memory BIST
 -----------
@@ -589,7 +629,7 @@ March C- makes ten operations on each of 512 words at one a cycle, which is
 5,120 cycles. Entry into and exit from BIST mode, the last compare and the start's
 crossing take the rest. The bench's idle run allows 5,248 ``clk_core`` cycles from
 the request to done and three ``tck`` cycles for done to cross, and it passes on
-the final netlist of run T33 (*Interface of vpu*, Memory BIST and TAP, and
+the final netlist of run T36 (*Interface of vpu*, Memory BIST and TAP, and
 *Verification*, Runs).
 
 A start is refused while a line is in service, an operation is pending or a
@@ -651,19 +691,19 @@ Not checked at the unit level
   is drawn in either, and ``[decks] density`` is not set. The chip's fill must
   cover the unit's outline too, although the LEF obstructs it, and the unit's
   extraction contains no fill.
-* The kit's extra DRC rules on the unit. Sign-off of run T33 ran the kit's main
+* The kit's extra DRC rules on the unit. Sign-off of run T36 ran the kit's main
   deck only (590 rules, ``[decks] extra_rules = false``), and sign-off leaves the
   extra rules out of a release of over 10,000 cells (``signoff help decks``), so
   a release will not run them either. A run with them on T16 had finished four
   of its six extra parts with no marker, and two were still running (*Runs*,
-  section *Sign-off of T16 and L19*). It was not repeated on T32 or T33. The
-  partition's sign-off of run L31 ran both decks (862 rules).
-* Antennas at the partitions' inputs. The sign-off of run T33 notes that these
+  section *Sign-off of T16 and L19*). It was not repeated on any later run, T36
+  included. The partition's sign-off of run L32 ran both decks (862 rules).
+* Antennas at the partitions' inputs. The sign-off of run T36 notes that these
   were not checked for want of gate areas (``ANTENNAGATEAREA``) in the
   partition's LEF. Neither LEF carries antenna figures, so the chip's antenna
   check sees no gate behind the unit's inputs.
-* Flat timing at the typical corner. The flat check of runs L31 and T33 passes
-  setup (+0.080 ns) and hold (+0.004 ns) in every mode at the slow and fast
+* Flat timing at the typical corner. The flat check of runs L32 and T36 passes
+  setup (+0.172 ns) and hold (+0.020 ns) in every mode at the slow and fast
   corners, with parasitics on every driver that has a load, and it does not run
   at the typical corner.
 * Test patterns. The chains were only flushed and shifted. No capture mode
@@ -675,15 +715,15 @@ Not checked at the unit level
 Hand-off views
 --------------
 
-``make views`` writes the views of the partition (run L31) and of the unit (run
-T33) to ``build/views``, one folder for each level, and lists every file in
+``make views`` writes the views of the partition (run L32) and of the unit (run
+T36) to ``build/views``, one folder for each level, and lists every file in
 ``build/views/MANIFEST.txt`` with its run, the commit that made it, its size and
 its SHA-256. The target reads the final databases (``6_final.odb`` and
 ``6_final.gds``) and the sign-off run of each level, named by
 ``VIEWS_SIGNOFF_LINE`` and ``VIEWS_SIGNOFF_TOP``, and it starts no flow step. It
 fails when an input or a view is missing or empty, and a failed run leaves no
 manifest. The sessions run one at a time on four threads, and the whole set of
-27 views took seven minutes on L31 and T33, beside other runs.
+27 views took seven minutes on L32 and T36, beside other runs.
 
 .. list-table::
    :header-rows: 1
@@ -711,8 +751,8 @@ manifest. The sessions run one at a time on four threads, and the whole set of
        as min and max clock tree paths.
    * - netlist
      - ``NAME.v``, ``NAME.pg.v``
-     - The final gate netlist, without and with supply pins. Fill cells are left
-       out.
+     - The final gate netlist, without and with supply pins. Fill and decap
+       cells are left out.
    * - parasitics
      - ``NAME_slow.spef``, ``NAME_typ.spef``, ``NAME_fast.spef``
      - The sign-off extraction at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V
@@ -741,79 +781,84 @@ the mean clock arrival at all three corners. Loads are in pF.
 
 OpenROAD's timing-view writer times the block with the constraints' derates set
 aside, so its setup and hold arcs from the inputs would hold no on-chip
-variation, and a chip that derates only its own cells and wires would read
-them 5% of the inner data path and of the clock insertion short. Each setup
-and hold arc in the views is therefore timed again with the 5% derates, in the
-writer's own way, and set to the larger figure (``flow/check_arcs.tcl``). In the
-partition's slow view of run L31, 864 arcs rose, the most by 0.357 ns (on
-``scan_en``), and the setup arc from ``rst_n`` is 2.673 ns. The delay arcs (clock
-to output, input to output, clock insertion) are left as written, and the
+variation, and a chip that derates only its own cells and wires would read them
+5% of the inner data path and of the clock insertion short. Each setup and hold
+arc in the views is therefore timed again with the 5% derates, in the writer's
+own way, and set to the larger figure (``flow/check_arcs.tcl``). In the
+partition's slow view of run L32, 864 arcs rose, the most by 0.322 ns (on
+``scan_en``), and the setup arc from ``rst_n`` is 2.870 ns. The delay arcs
+(clock to output, input to output, clock insertion) are left as written, and the
 chip's derates apply to them.
 
-In the unit's views of run T33, 872 arcs rose, the most by 0.471 ns at the slow
-corner, 0.287 ns at typical and 0.185 ns at fast (each on ``rst_n``). Each input
-is timed again from one clock at a time, and only that clock's own checks count.
-A first writing of these views launched each input from ``clk_core`` and
+In the unit's views of run T36, 872 arcs rose, the most by 0.418 ns at the slow
+corner, 0.338 ns at typical and 0.215 ns at fast (each on ``test_mode``). Each
+input is timed again from one clock at a time, and only that clock's own checks
+count. A first writing of these views launched each input from ``clk_core`` and
 ``tck`` at once, and a path from a ``tck`` edge into ``clk_core`` then counted
 from that edge, so every setup arc against ``clk_core`` read about 8,160 ns. The
 partition has one clock, and its views came out the same both ways.
 
-The clock insertion at ``clk_core`` in the views of runs L31 and T33 is as follows
-(rising edge, min and max clock tree path), beside the mean register arrival
-after the clock pin that each level's sign-off measures:
+The clock insertion at ``clk_core`` in the views of runs L32 and T36 is as
+follows (rising edge, min and max clock tree path), beside the mean register
+arrival after the clock pin that each level's sign-off measures:
 
 .. list-table::
    :header-rows: 1
    :widths: 16 17 17 17 17 16
 
    * - corner
-     - ``vpu_line`` (L31), insertion
-     - ``vpu_line`` (L31), register mean
-     - ``vpu`` (T33), insertion
-     - ``vpu`` (T33), register mean
+     - ``vpu_line`` (L32), insertion
+     - ``vpu_line`` (L32), register mean
+     - ``vpu`` (T36), insertion
+     - ``vpu`` (T36), register mean
      - SRAM's Liberty
    * - slow, 1.08 V, 125 C
-     - 1.56 to 2.73 ns
-     - 2.405 ns
-     - 3.30 to 5.14 ns
-     - 4.828 ns
+     - 1.20 to 2.05 ns
+     - 1.923 ns
+     - 2.28 to 3.69 ns
+     - 3.212 ns
      - 1.08 V, 125 C
    * - typical, 1.20 V, 25 C
-     - 0.97 to 1.71 ns
-     - 1.482 ns
-     - 2.09 to 3.21 ns
-     - 2.978 ns
+     - 0.75 to 1.30 ns
+     - 1.192 ns
+     - 1.43 to 2.33 ns
+     - 2.018 ns
      - 1.20 V, 25 C
    * - fast, 1.32 V, -40 C
-     - 0.64 to 1.17 ns
-     - 0.958 ns
-     - 1.41 to 2.17 ns
-     - 1.958 ns
+     - 0.49 to 0.87 ns
+     - 0.779 ns
+     - 0.97 to 1.56 ns
+     - 1.350 ns
      - 1.32 V, -55 C
 
 The kit provides the SRAM's fast Liberty only at -55 C, so the fast views use it
 with the cells at -40 C. The flow's own copies of the partition's views, which
-the unit of run T33 was built and signed off on, give the same insertion at
+the unit of run T36 was built and signed off on, give the same insertion at
 every corner. The partition's register mean at the slow corner is also what the
-flow writes for the unit's clock balance (2.4046 ns).
+flow writes for the unit's clock balance (1.9228 ns).
 
 The unit's clock tree paths include the partitions' own trees. OpenROAD's
-timing-view writer gives each clock tree path the network delay to the latest
-or earliest sink without the insertion inside a macro, which for the unit is the
-delay to a partition's clock pin (2.41 ns max at the slow corner). The views
-carry instead the latency that the timer reports with the macros' internal
-latency (``scripts/views/liberty.tcl``). The earliest sinks are the partitions'
-registers behind ``u_line1``'s pin, and the latest those behind ``u_line2``'s.
-The chip balances its tree as given under `Boundary timing`_.
+timing-view writer gives each clock tree path the network delay to the latest or
+earliest sink without the insertion inside a macro, which for a sink inside a
+partition is the delay to the partition's clock pin. The views carry instead the
+latency that the timer reports with the macros' internal latency
+(``scripts/views/liberty.tcl``). In T36 the writer's max rising path equals the
+timer's at every corner, so the latest sinks are the unit's own. In T33 the
+latest sinks were the partitions' registers behind ``u_line2``'s pin, and the
+writer's max at the slow corner was 2.41 ns. The chip balances its tree as given
+under `Boundary timing`_.
 
 Note the following points when using these views in the chip:
 
-* The clock tree builder escapes the slashes in the names it makes. The netlists
-  and the SPEF give those names with a plain slash, as the sign-off export does,
-  so they match each other but not the flow's ``6_final.v``.
+* The clock tree builder escapes the slashes in the names it makes, and the
+  database keeps them so. The netlists and the SPEF give those names with a
+  plain slash, as the sign-off export does, so they match each other. The
+  flow's ``6_final.v`` has the plain slash as well in T36 and L32, but it leaves
+  out the antenna diodes, which the views' netlists hold (2,008 in the unit and
+  207 in the partition).
 * The unit's GDS received the SRAM and some via cells from both the kit's GDS
   and the partition's GDS, so these cells repeat their shapes. In the GDS of run
-  T33 there are 6,018 repeated shapes and placements in the SRAM cell and 10,429
+  T36 there are 6,018 repeated shapes and placements in the SRAM cell and 10,429
   in cells that the unit's and the partition's files both hold. Sign-off's DRC
   and LVS passed on this file, so the view keeps it unchanged. The chip should
   not merge the kit's SRAM GDS into the unit's a second time.
