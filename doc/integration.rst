@@ -675,10 +675,12 @@ The flop and the clock gate have ties of their own, so they are on no clock net
 and on no scan chain. Instances are named ``spare_<cluster>_<index>_<cell>``.
 ``make spare-lists`` writes the table of each level's spare cells, with each
 cell's lower left corner, from its final database (``flow/spare_list.tcl``).
-The partition's table below is from run L32. A partition's coordinates count
-from its own origin.
+The tables below are from runs L32 and T36. A partition's coordinates count
+from its own origin, and the unit's from the die's.
 
 .. include:: spares_vpu_line.rst
+
+.. include:: spares_vpu.rst
 
 A change that uses a spare cell must first take its pins off the tie net. A
 spare flop needs a clock from a nearby leaf, and a place in a chain if it is to
