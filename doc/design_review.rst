@@ -292,7 +292,8 @@ requirements, the plan and the specification before the release's runs.
      - medium
      - The integration notes of release 1.1 give the new mean at each corner
        and ``east_ready``'s window from the release's sign-off, and state that
-       the chip's tree must be balanced on the release 1.1 views.
+       the chip's tree must be balanced on the release 1.1 views. The mean at
+       slow moved 1.616 ns earlier (4.828 ns on T33, 3.212 ns on T36).
      - sign-off's mean arrival at three corners, the views' clock tree paths,
        ``make flat-timing``
    * - 24
