@@ -325,6 +325,18 @@ What is not checked
   bench is an extra bench, which does not count at a release. In ``signoff run
   --release`` of L31, without it, the partition caught 26 of 30 and 16 of 20,
   and both levels met both bars.
+* On release 1.1's RTL the top's test catches 25 or 26 of 30, at a bar of 26.
+  Sign-off sets the sequencer mutant ``roles_set_next`` after ``quiet_ok``
+  stuck at 1 aside, as changing only the SRAMs' idle pins, when its analysis
+  ends within a CPU limit of 17 s, and keeps it a survivor otherwise (two of
+  seven runs on this machine set it aside). The other four survivors of the
+  draw change no port by reasoning on the RTL, without proof. CI leaves the
+  top's test out for that reason; ``make mutants`` and sign-off run it.
+* The ``resets`` run fails with ``+seed=4`` on the released RTL. Its random
+  phase leaves both TAP requests high from the start state while ``trst_n``
+  is low, the core's reset ends first, and the core sets the aborted status bit
+  as the specification requires, which the bench's model does not expect. The
+  bench runs ``resets`` with ``+seed=5`` and is held for this release.
 
 Final netlists
 --------------
