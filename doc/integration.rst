@@ -4,13 +4,14 @@ Integration notes
 ``vpu`` goes into the chip as one hard block, with the four hardened
 ``vpu_line`` partitions and all twelve SRAMs inside it. We hand over release
 1.1: the views of the partition's run L32 and the unit's run T36, both built by
-``make signoff`` from a clean checkout of commit COMMIT. ``make views`` writes
-all 27 of them, and ``build/views/MANIFEST.txt`` names the run and the commit of
-each file (see `Hand-off views`_). The sign-off runs of L32 and T36 in their own
-build folder give PASS for the partition (27 checks) and FAIL for the unit,
-which passes 29 checks and fails the mutation test with 25 of 30 mutants caught.
-Sign-off of the clean checkout gives SIGNOFF for the partition and SIGNOFF for
-the unit, and ``signoff run --release`` gives SIGNOFF. What is left open is
+``make signoff`` from a clean checkout of commit 97f24b4, which rebuilt them
+byte for byte. ``make views`` writes all 27 of them, and
+``build/views/MANIFEST.txt`` names the run and the commit of each file (see
+`Hand-off views`_). Sign-off of that checkout gives SIGNOFF PASS for the
+partition (28 checks) and for the unit (31 checks), and ``signoff run
+--release`` passes for the partition and fails for the unit on its mutation
+test alone (25 of 30 mutants caught, against 26 in the plain sign-off of the
+same databases). What is left open is
 listed in *honeyberry-vpu*, section *Open items*.
 
 What the ports do is specified in *Interface of vpu*. Here we give what the

@@ -11,14 +11,14 @@ within two symbols. The unit (`vpu`) holds four copies of one hardened partition
 
 ![routed unit](runs/img/vpu_final.png)
 
-The routed unit of release 1.0 as rebuilt from commit 13f9dca (runs L31 and
-T33, *Release 1.0 rebuilt on a new machine* in `runs/runs.rst`), drawn by
-`flow/image.py` from the final DEF. Each standard cell is a box in the colour
-of its unit or class, and filler and wiring are not drawn. The partitions are
-their abstracts along the north edge, and the grey strip between them and the
-staging SRAMs is the north band, which carries the tones and the outputs. Cells
-whose names carry no hierarchy are drawn in the unit of most of the cells that
-share their small nets. The partition's own picture is
+The routed unit of release 1.1 (runs L32 and T36 as the clean checkout of
+commit 97f24b4 rebuilt them, *Release 1.1 from a clean checkout* in
+`runs/runs.rst`), drawn by `flow/image.py` from the final DEF. Each standard
+cell is a box in the colour of its unit or class, and filler and wiring are not
+drawn. The partitions are their abstracts along the north edge, and the grey
+strip between them and the staging SRAMs is the north band, which carries the
+tones and the outputs. Cells whose names carry no hierarchy are drawn in the
+unit of most of the cells that share their small nets. The partition's own picture is
 `runs/img/vpu_line_final.png`.
 
 | colour | unit `vpu` | partition `vpu_line` |
@@ -41,25 +41,37 @@ share their small nets. The partition's own picture is
 | grey boxes | SRAMs | SRAMs |
 | white boxes | partitions | |
 
-**Release 1.0 is signed off at both levels.** `make -k signoff` in a clean
-checkout of commit 4945186, with an empty build folder and an empty `HOME`,
-built the partition (run L31) and the unit (run T33) to GDS with the ECO and
-the patch, gave SIGNOFF PASS at both, and the project's own scripts passed;
-`signoff run --release` then passed on both levels in the same folder:
+**Release 1.1 gives SIGNOFF PASS at both levels, and its unit fails `--release`
+on the mutation test alone.** `make -k signoff` in a clean
+checkout of commit 97f24b4, with an empty build folder and an empty `HOME`,
+built the partition (run L32) and the unit (run T36) to GDS with the ECO and
+the patch, byte for byte as the runs' own build folder had them, and gave
+SIGNOFF PASS at both. `signoff run --release` then ran on both levels in the
+same folder:
 
 | level | run | sign-off | `--release` |
 |---|---|---|---|
-| `vpu_line` | L31, netlist and DEF equal to the build folder's L31 | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks |
-| `vpu` | T33 | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks |
+| `vpu_line` | L32 | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks |
+| `vpu` | T36 | SIGNOFF PASS, 31 checks | SIGNOFF FAIL in two runs, on the mutation test alone (25 of 30) |
 
-`lock` is not applicable in the clone, which has no locked limits to compare
-with; it passed in the build folder's sign-off of L31 and T32. The make ran in two parts in the same
-clone: its first part stopped when the unit's ECO stalled in the detailed
-router (T33's record), the stall guard was committed (4945186), and the make
-started again redid the unit's ECO onward, every other stage being up to date
-(`runs/runs.rst`, *Release 1.0*). The records of the release were committed
-after 4945186 and change no input of the flow. The unit's run T32, made stage
-by stage in the build folder, also gives SIGNOFF PASS; it is not the release.
+The unit's mutation test caught 26 of 30 in the make's sign-off and 25 of 30
+in both `--release` runs, on the same databases: its verdict turns on whether
+the tool's analysis of one sequencer mutant ends within a fixed CPU limit
+(*Open items*). In the same make the scan flush, the four-state reset check and
+flat timing passed. `make power`, `make ir-drop` and `make isolation` had not
+ended there when this was written; on L32 and T36 in their own build folder,
+whose databases the clean build equals, power and isolation passed and
+`make ir-drop` failed on the partition's share of the drop (*Open items*).
+The final floorplan checks, run beside the make in the clean folder, passed on
+both levels, placed and final, with the partition's utilization listed as
+pending. `lock` is not applicable in the clone, which has no locked
+limits to compare with. The commits after 97f24b4 change no input of the flow
+(`runs/runs.rst`, *Release 1.1 from a clean checkout*). `make views` wrote the
+27 hand-off views there at commit 97f24b4.
+
+Release 1.0 (partition L31, unit T33) stays buildable from commit 4945186,
+where it gave SIGNOFF PASS and passed `--release` at both levels; its records
+end at commit 13f9dca (`runs/runs.rst`, *Release 1.0*).
 
 The partition's timing views carry setup and hold arcs with the 5% derates
 (`flow/check_arcs.tcl`): OpenROAD's view writer sets the derates aside, and the
@@ -68,34 +80,37 @@ unit's sign-off had passed a reset path that flat timing missed by 0.045 ns.
 Targets and results
 -------------------
 
-Every figure is from release 1.0: `make -k signoff` in the clean checkout of
-commit 4945186, with the partition's run L31 and the unit's run T33 on it
-(`runs/runs.rst`, *Release 1.0*). Bench and layout figures are from the
-`signoff run` of each level in that make, which read the flow's final
-databases; the project's own scripts ran in the same make on those sign-off
-runs' netlists and parasitics.
+Every figure is from release 1.1: `make -k signoff` in the clean checkout of
+commit 97f24b4, with the partition's run L32 and the unit's run T36 on it
+(`runs/runs.rst`, *Release 1.1 from a clean checkout*). Bench and layout
+figures are from the `signoff run` of each level in that make, which read the
+flow's final databases. Scan, reset and flat timing ran in the same make on
+those sign-off runs' netlists and parasitics, and the floorplan checks in the
+same folder. `make power` and `make ir-drop` are from L32 and T36 in their own
+build folder, whose databases the clean build equals.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput: one 106a symbol, first to last east transfer | at most 2,048 cycles | 2,048 | bench, workload |
 | tone in to precoded tone out | at most 11 cycles | 9 | bench, workload |
 | drop detection to corrected banks in use | at most 4,896 cycles | 2,529 | bench, workload |
-| bench runs, RTL and final netlists | all pass | 11 of 11, and 4 of 4 of the partition bench; gatesim passes at both levels | sign-off, L31 and T33 |
+| bench runs, RTL and final netlists | all pass | 11 of 11, and 4 of 4 of the partition bench; gatesim passes at both levels | sign-off, L32 and T36 |
 | coverage, lines and branches | 90% | unit 99.7% and 99.5%, partition 100% and 100% | sign-off |
 | mutants caught, all modules and control | 26 of 30 and 14 of 20 | unit 26 and 16, partition 27 and 16 | sign-off |
-| partition setup and hold, slow and fast with 5% OCV | at least 0 | +0.109 ns and +0.040 ns | L31 sign-off |
-| unit setup and hold | at least 0 | +0.133 ns and +0.0038 ns | T33 sign-off |
-| port skew at the unit | at most 0.5 ns (1.2 ns in shift) | 0.435 ns in func, 0.647 ns in shift | T33 sign-off |
-| clock-pin slew at typical | at most 150 ps | 122.47 ps | T33 sign-off |
-| static IR drop at full load, unit and partition | at most 1.2% and 0.4% | 0.265% and 0.103% | T33 and L31 sign-off |
-| total static IR drop at 1.25x full load | at most 2% per rail | VDD 0.614%, VSS 0.666% | `make ir-drop` on L31 and T33 |
-| idle and two-line power | at most 15% and 60% of full load | 14.1% and 59.3% (14.5 and 60.7 of 102.5 mW) | `make power` on L31 and T33 |
-| flat timing across the hierarchy, setup and hold | at least 0 | +0.080 ns and +0.004 ns | `make flat-timing` on L31 and T33 |
-| scan chains flushed, four-state reset check | pass | both pass | `make scan-shift`, `make xsim` on L31 and T33 |
+| partition setup and hold, slow and fast with 5% OCV | at least 0 | +0.027 ns and +0.020 ns | L32 sign-off |
+| unit setup and hold | at least 0 | +0.172 ns and +0.047 ns | T36 sign-off |
+| port skew at the unit | at most 0.5 ns (1.2 ns in shift) | 0.323 ns in func, 0.509 ns in shift | T36 sign-off |
+| clock-pin slew at typical | at most 150 ps | 86.9 ps | T36 sign-off |
+| static IR drop at full load, unit and partition | at most 1.2% and 0.4% | 0.244% and 0.081% | T36 and L32 sign-off |
+| the same by the project's script, with full-load activity | 1.2% and 0.4% | unit 0.562%; partition 0.557%, not met (`signoff/pending`) | `make ir-drop` on L32 and T36 |
+| total static IR drop at 1.25x full load | at most 2% per rail | VDD 0.894%, VSS 0.523% | `make ir-drop` on L32 and T36 |
+| idle and two-line power | at most 15% and 60% of full load | 11.3% and 53.6% (10.59 and 50.08 of 93.39 mW) | `make power` on L32 and T36 |
+| flat timing across the hierarchy, setup and hold | at least 0 | +0.172 ns and +0.020 ns | `make flat-timing` on L32 and T36 |
+| scan chains flushed, four-state reset check | pass | both pass | `make scan-shift`, `make xsim` on L32 and T36 |
 | DRC and LVS | clean | both clean at both levels | sign-off |
-| partition utilization | 53 +- 2% after placement | 52.1% placed (56.1% routed) | own script, L31 |
-| outline | 2:1, at most 9,020,000 um2 | 4,247.04 x 2,123.52 um | T33 |
-| channels between partitions | at most 30 um | 29.76 um | T33 |
+| partition utilization | 53 +- 2% after placement | 50.6% placed, not met (`signoff/pending`) | own script, L32 |
+| outline | 2:1, at most 9,020,000 um2 | 4,247.04 x 2,123.52 um | T36 |
+| channels between partitions | at most 30 um | 29.76 um | T36 |
 | memory BIST on the final netlist | passes | passes (gatesim, mbist run) | sign-off |
 
 The placed instance counts are well over the requirements' estimates. The logic
@@ -107,28 +122,28 @@ Release 1.1
 -----------
 
 Release 1.1 recovers power and area on release 1.0's function, outlines, pins,
-modes and limits. Release 1.0 stays buildable from commit 4945186 (its records
-end at commit 13f9dca). Release 1.1's changes are on main and were built as
-runs L32 (partition) and T36 (unit, on L32's views) at commit a7f554c, in a
-build folder that went stage by stage through the make targets, with the key
-and stamp settings that their records give. Release 1.1 is not yet built from
-a clean checkout and `signoff run --release` was not run on it.
+modes and limits. Its runs L32 (partition) and T36 (unit, on L32's views) were
+first built at commit a7f554c in a build folder that went stage by stage
+through the make targets, and then rebuilt byte for byte by `make -k signoff`
+from the clean checkout of commit 97f24b4. Sign-off figures below are the
+clean build's; power and instance counts are from the runs' own build folder,
+whose databases the clean build equals.
 
-| target | release 1.0 (L31, T33, commit 4945186) | release 1.1 target | L32 and T36 (commit a7f554c) |
+| target | release 1.0 (L31, T33, commit 4945186) | release 1.1 target | release 1.1 (L32, T36, commit 97f24b4) |
 |---|---|---|---|
 | idle cell power | 14.1% of full load | at most 12% | 11.3% (10.59 of 93.39 mW) |
 | two-line cell power | 59.3% of full load | at most 55% | 53.6% (50.08 mW) |
 | full-load cell power | 102.5 mW | below 102.5 mW | 93.4 mW |
 | ungated clock trunk in idle | 8.35 mW (T33 rebuilt) | at most 4.15 mW | 6.27 mW, not met (`signoff/pending`) |
 | placed instances in the unit | 147,880 | at most 137,000 with spare cells | 134,226 |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | L32: SIGNOFF PASS, 27 checks (with `--record`). T36: every check of the design passed in its first run, which failed only on release 1.0's record; its `--record` run then failed the mutation test alone, on a prover time-out on a loaded machine |
-| `--release` and the project's scripts | pass at both levels | pass at both levels | not run, but for `make power`, `make power-branches` and `make cell-breakdown` |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, 28 and 31 checks |
+| `--release` | passes at both levels | passes at both levels | partition SIGNOFF PASS; unit SIGNOFF FAIL in two runs, on the mutation test alone (25 of 30) |
+| the project's scripts | pass | pass | all pass but `make ir-drop` (the partition's share, 0.557% against 0.4%) |
 
 The power figures are `make power` and `make power-branches` on the sign-off
-netlists and extraction of L32 and T36 (`runs/power/T36.txt`), and the
-instance counts `make cell-breakdown` (`runs/cells_T36.txt`, against
-`runs/cells.txt` for release 1.0). Sign-off figures: the partition +0.027 /
-+0.020 ns of setup and hold, the unit +0.172 / +0.047 ns.
+netlists and extraction of L32 and T36 in their own build folder
+(`runs/power/T36.txt`). The instance counts are `make cell-breakdown` there
+(`runs/cells_T36.txt`, against `runs/cells.txt` for release 1.0).
 
 What changed (`runs/runs.rst`, *Release 1.1 trials*, *L32*, *T35*, *T36*):
 
@@ -152,8 +167,9 @@ What changed (`runs/runs.rst`, *Release 1.1 trials*, *L32*, *T35*, *T36*):
 Open items
 ----------
 
-No sign-off limit is unmet at either level of release 1.0 or of L32 and T36.
-`signoff/pending` holds two rows of the project's own for release 1.1:
+No sign-off limit is unmet in the sign-off of either level of release 1.0 or
+1.1. The unit of release 1.1 failed `--release` on the mutation test's bar
+(below). `signoff/pending` holds three rows of the project's own for release 1.1:
 
 * The partition's placed utilization on the held outline, 50.6% against
   53 +- 2 (the floorplan check on L32's placed partition), since shared ties
@@ -162,22 +178,16 @@ No sign-off limit is unmet at either level of release 1.0 or of L32 and T36.
   outline nor its pins; release 1.1 keeps the outline.
 * The ungated trunk in idle, 6.27 mW against the target of 4.15 mW, after
   the attempts below.
+* The partition's share of the static drop by `make ir-drop` with the
+  full-load activity, VDD 6.69 mV (0.557%) against 0.4% (3.55 mV on release
+  1.0), while sign-off's own drop of the partition is 0.081%. The worst spots
+  are local, at single via stacks between the Metal1 rails and the TopMetal1
+  stripes with a strong cell beside them, and fit about 80 ohm a stack, which
+  the kit's LEF values give if the solver takes each via array as one via.
+  That was not confirmed, and no change to the grid was run.
 
 What stays open or was not done:
 
-* Release 1.1 is not built from a clean checkout to its end. A clean
-  `make -k signoff` of commit a7f554c reproduced L32's final database and
-  T36's routed database byte for byte, and T36's first ECO route line for
-  line, and was ended in the unit's ECO (`runs/runs.rst`, *Release 1.1 from a
-  clean checkout (started)*). The record of sign-off
-  figures (`runs/signoff.csv`) now holds L32's and T36's, which a clean build
-  that reproduces them meets. `signoff run --release`, `make views` and the
-  project's scripts other than the power and cell reports were not run on
-  release 1.1.
-* The hand-off views and the integration notes' clock arrivals and
-  `east_ready` window are still release 1.0's. The unit's registers now sit
-  about 2.4 ns earlier (`doc/design_review.rst`, 23), so a chip must take
-  release 1.1's views, which its clean build will write.
 * Release 1.1's trunk budget: the ungated trunk's loads, added up by the
   review of the release 1.1 plan, come to 3.6 to 4.9 mW in idle against 4.15 mW
   (`doc/design_review.rst`, 21), and T36 measures 6.27 mW: trunk buffers 2.36,
@@ -202,7 +212,10 @@ What stays open or was not done:
   service, a root gate held open and reads that nothing uses. None was proved,
   and no bench at the ports can catch them. CI therefore leaves the unit's
   mutation test out; `make mutants` and sign-off run it (`runs/runs.rst`, *T36*
-  and *CI and the unit's mutation test*).
+  and *CI and the unit's mutation test*). In the clean build the make's
+  sign-off caught 26 of 30 and both `--release` runs 25, the second with the
+  machine otherwise idle, so the unit of release 1.1 has not passed
+  `--release`. The analysis set the mutant aside in four of twelve runs.
 * The locked bench's `resets` run fails with `+seed=4` (of seeds 1 to 24), on
   the released RTL: after its random start the status holds the aborted bit
   (bit 15), where the bench's model expects 0. A probe of the link in a
