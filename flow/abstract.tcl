@@ -35,7 +35,9 @@ if {[string match 6_* $source]} {
     estimate_parasitics -placement
 }
 
-set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+set views $::env(VIEW_DIR)
+file mkdir $views
+set view $views/$::env(DESIGN_NAME)_$corner.lib
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) $view
 
 # Setup and hold arcs with the derates (check_arcs.tcl)
@@ -80,7 +82,7 @@ if {!$built} {
     puts -nonewline $file $kept
     close $file
 }
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 
 # REGISTER CLOCK LATENCY
 # The mean clock arrival over the registers after the clock pin, with the clock
@@ -100,7 +102,7 @@ if {$built} {
         error "no single clock arrival at the clk_core port"
     }
     set latency [expr {[lindex $means 1] - [lindex [dict get $port clk_core] 1]}]
-    set file [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.latency w]
+    set file [open $views/$::env(DESIGN_NAME)_$corner.latency w]
     puts $file [format "%.4f" [sta::time_sta_ui $latency]]
     close $file
     utl::info FLW 949 [format "registers' mean clock arrival %.3f ns after the clock pin" [sta::time_sta_ui $latency]]

@@ -172,17 +172,24 @@ $(LINE_RESULTS)/patch.stamp: $(LINE_RESULTS)/eco.stamp $(LINE_RESULTS)/patch.key
 line-check-final: line-eco line-check
 	$(LINE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_floorplan.tcl CHECK_ODB=6_final.odb RUN_LOG_NAME_STEM=check_floorplan_final
 
-# Timing views, one corner a session, renewed only when their database is newer.
-# The top is built on the views of the routed partition; CI, which stops at
-# placement, writes them from the placed one.
+# Timing views, one corner a session, written to a folder of their own and moved
+# in only where their content changed (flow/move_changed.sh), since the top's
+# stages follow the views' dates. A corner's views are renewed when its stamp
+# names another source or is older than the source's database.
 VIEW_SOURCE ?= 6_final
 VIEW_STAGE = $(if $(filter 6_final,$(VIEW_SOURCE)),line-eco,$(if $(filter 4_%,$(VIEW_SOURCE)),line-cts,line-place))
+NEW_VIEWS = $(LINE_RESULTS)/views.new
 
 line-views: $(VIEW_STAGE)
 	for corner in $(VIEW_CORNERS); do \
-	    [ $(LINE_RESULTS)/vpu_line_$$corner.lib -ot $(LINE_RESULTS)/$(VIEW_SOURCE).odb ] || continue; \
+	    stamp=$(LINE_RESULTS)/vpu_line_$$corner.source; \
+	    if [ -f $$stamp ] && [ "$$(cat $$stamp)" = $(VIEW_SOURCE) ] \
+	        && [ $$stamp -nt $(LINE_RESULTS)/$(VIEW_SOURCE).odb ]; then continue; fi; \
+	    rm -rf $(NEW_VIEWS); \
 	    $(LINE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/abstract.tcl VIEW_CORNER=$$corner \
-	        VIEW_SOURCE=$(VIEW_SOURCE) RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	        VIEW_SOURCE=$(VIEW_SOURCE) VIEW_DIR=$(NEW_VIEWS) RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	    $(PROJECT_ROOT)/flow/move_changed.sh $(NEW_VIEWS) $(LINE_RESULTS) || exit 1; \
+	    echo $(VIEW_SOURCE) >$$stamp; \
 	done
 
 # Layout picture of the placed partition
