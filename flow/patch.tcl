@@ -456,18 +456,25 @@ if {$routed} {
 }
 
 # FURTHER ROUNDS
-# Where the route again leaves a pin over a limit or a hold miss, the patch
-# repairs it on the extracted route and routes the design again, up to
+# Where the route again leaves a pin over a limit, a setup or a hold miss, the
+# patch repairs it on the extracted route and routes the design again, up to
 # PATCH_ROUNDS routes in all: drivers of pins over (or near) their limits are
-# sized, and for a hold miss the scan inputs under their margin take hold cells
-# and hold is repaired under PATCH_HOLD_MARGIN. Each round keeps the repairs of
-# the rounds before it.
+# sized, setup is repaired under PATCH_SETUP_MARGIN, and for a hold miss the
+# scan inputs under their margin take hold cells and hold is repaired under
+# PATCH_HOLD_MARGIN. Each round keeps the repairs of the rounds before it.
 set round 1
-while {$routed && ([lindex $after 2] > 0 || [lindex $after 1] < 0.0) && $round < $rounds} {
+while {$routed && ([lindex $after 2] > 0 || [lindex $after 0] < 0.0 || [lindex $after 1] < 0.0)
+       && $round < $rounds} {
     incr round
     set cells_before [cell_states $block]
     remove_fillers
     size_signal_drivers 2.507 1.0 sg13g2_buf_8 $near_share
+    if {[lindex $after 0] < 0.0} {
+        global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+        estimate_parasitics -placement
+        read_corner_parasitics $spef
+        repair_setup
+    }
     if {[lindex $after 1] < 0.0} {
         if {[info exists ::env(PATCH_SCAN_HOLD_MARGIN)]} {
             delay_short_scan_inputs $block $::env(PATCH_SCAN_HOLD_MARGIN) $::env(PATCH_SCAN_HOLD_CELL)

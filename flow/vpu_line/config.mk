@@ -62,6 +62,11 @@ export ROUTING_ADJUSTMENTS = Metal2 0.45 Metal3 0.45 Metal4 0.1 Metal5 0.15
 # PATCH
 # Each full route again moves the loads of the long nets between the SRAM banks
 # by up to a fifth (runs L30 and L31), so the patch sizes the drivers of pins
-# over or near their limits and routes again, up to three routes (about 13
-# minutes each).
+# over or near their limits and routes again, up to three routes (about 45
+# minutes each with the Metal5 grid's stacks, run L33).
 export PATCH_ROUNDS = 3
+# The row bus's outputs moved by up to 0.5 ns of setup slack between the ECO's
+# routes of L33 (-0.370 to +0.144 ns), and the patch's route again took the
+# chosen route's +0.165 ns to -0.124 ns, so the patch repairs setup under
+# 0.4 ns before it routes.
+export PATCH_SETUP_MARGIN = 0.4
