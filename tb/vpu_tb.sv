@@ -2814,8 +2814,25 @@ module vpu_tb;
       push_symbol(TONES_106A, 0, 0);
     end
     traffic_until_settled("drop before window", 4, 0);
-    check_status("drops end", 32'd0);
+    check_status("drop before window", 32'd0);
     push_write(REG_DROP_ACK, 32'hF);
+
+    // Two leaves close together, each cutting a symbol
+    push_request(OP_LEAVE, 4'b0010);
+    wait_west_empty();
+    traffic_until_settled("leave before close leaves", 4, 0);
+    push_write(REG_DROP_ACK, 32'hF);
+    push_symbol(40, 0, 0);
+    push_request(OP_LEAVE, 4'b0001);
+    push_symbol(40, 0, 0);
+    push_request(OP_LEAVE, 4'b0100);
+    wait_west_empty();
+    traffic_until_settled("close leaves", 4, 0);
+    if (configs[0].service !== 4'b0000)
+      fail($sformatf("close leaves: lines %b in service", configs[0].service));
+    push_write(REG_DROP_ACK, 32'hF);
+    wait_west_empty();
+    check_status("drops end", 32'd0);
     finish_run();
   endtask
 
