@@ -143,7 +143,9 @@ for the first review and S for the second.
    * - ``drops``
      - Two lines dropping together across a quiet symbol (run length 2), three
        lines in one symbol, one drop 12 tones before a swap window; each prints
-       its drop-to-swap count.
+       its drop-to-swap count. Then, with lines 0 and 2 in service, a leave of
+       line 0 that cuts a 40-tone symbol, a second 40-tone symbol at once and a
+       leave of line 2 that cuts it. Both lines must go out of service.
      - F2, F3, F6
    * - ``merges``
      - A leave at a symbol boundary, then a detector drop 900 tones into the
@@ -440,9 +442,64 @@ What is not checked
   Sign-off sets the sequencer mutant ``roles_set_next`` after ``quiet_ok``
   stuck at 1 aside, as changing only the SRAMs' idle pins, when its analysis
   ends within a CPU limit of 17 s, and keeps it a survivor otherwise (two of
-  seven runs on this machine set it aside). The other four survivors of the
-  draw change no port by reasoning on the RTL, without proof. CI leaves the
-  top's test out for that reason; ``make mutants`` and sign-off run it.
+  seven runs on this machine set it aside). CI leaves the top's test out for
+  that reason; ``make mutants`` and sign-off run it.
+* The close leaves of the ``drops`` run catch the control mutant that lets
+  ``corr_ready`` ignore the drop queue. The second cut leaves a refetch
+  pending, so the swap window opens in the cycle after the second leave's drop
+  is queued. The sequencer must hold the first drop's swap there, and the
+  mutant swaps it and loses the queued drop, so line 2 stays in service. The
+  mutation test with this bench, beside a flow on the same machine, caught 25
+  of 30 and 16 of 20 in control logic. One control mutant that the previous
+  run had proved equivalent (a partition's ``command_read`` with its role
+  term stuck at 1) was not decided within the prover's CPU limit of 20 s this
+  time and counted as a survivor, so the control figure is 16 or 17 of 20.
+* The five survivors of the draw change no port by reasoning on the RTL, and
+  none was proved within the prover's CPU limit, so no check at the ports can
+  catch them. Their port traces (every output at every ``clk_core`` edge, in
+  all twelve runs) equal those of the unmutated unit:
+
+  - ``u_mbist.address`` cleared in ``IDLE`` instead of ``CLEAR``. A run leaves
+    ``IDLE`` only at an edge of the gated BIST clock with ``start`` high, where
+    the mutant clears the address, and nothing writes it again before
+    ``MARCH``.
+  - ``u_seq.staged_join`` stuck at 1. An SRA or FRA then adds its mask to the
+    service mask at its swap. A request is refused unless every line of its
+    mask is in service and not dropping, and a drop of such a line before the
+    swap cancels the operation, so the mask holds only lines in service.
+  - ``roles_set_next`` after ``quiet_ok`` stuck at 1. It matters only in a job
+    setup with fewer than 16 quiet cycles. A setup starts from idle, which
+    follows a reset, a drain that has waited for 16 quiet cycles or a cancelled
+    setup, and neither idle nor setup sends a word command or a row word.
+  - ``context_valid`` of stage 1 stuck at 1 in partition 2's correction
+    engine. Stages 2 to 4 then load in every cycle, but each copies the stage
+    before it, so the normalization still takes the right address and shift.
+    The engine's busy term also holds the partition's root clock gate open,
+    which changes only power.
+  - The read of partition 2's bank B stuck at 1 at its collar. The SRAM then
+    reads in every cycle in which its functional port is open, but the data
+    register behind it loads only in the cycle after a read of the bank
+    control, which is the access that the unmutated unit makes.
+
+  Of the control draw, the ``command_read`` mutant is equivalent, since the
+  sequencer sends word commands only to a source or a target, and three other
+  survivors remain. With ``~stall`` stuck at 0 in the west port's window
+  condition, a swap window waits until the last tone has left stage 4 also when
+  nothing stalls, one cycle later than before, so ``west_ready`` stays low one
+  cycle longer before the next first tone. The interface specification gives no
+  exact cycle for the window, only the limit of 12 cycles, which every run
+  meets. Partition 2's ``reset_held`` stuck at 0 holds ``A_BIST_EN`` of bank B
+  high through a core reset in a BIST run, and the bank stays closed until the
+  fourth cycle after the reset. A reset selects bank A, and no operation can
+  write bank B that soon. Partition 2's busy term without the last context stage
+  keeps its root gate open all the same, since the lanes' busy terms cover that
+  cycle.
+* The model drops, from the configurations that may be in use, a service
+  change that waits for its swap when a further drop leaves one line or none.
+  If the unit swaps the first change with no symbol sent and the next symbol
+  starts before the second swap, that symbol uses the first change alone, which
+  the bench rejects. The runs avoid this case, and the close leaves send their
+  second symbol before the first swap can happen.
 
 Final netlists
 --------------
