@@ -341,6 +341,10 @@ changes, by a key that `flow/content_key.sh` writes; the flow's stages from
 synthesis on follow OpenROAD-flow-scripts' own rules, by date, on the RTL and
 the constraints. The levels' settings in `flow/*/config.mk` are not in a key:
 after a change to an ECO or patch setting, remove that stage's stamp.
+The partition's timing views and abstract are written apart and replace the
+old files only where their content changed (`flow/move_changed.sh`), so a
+repair inside the partition that leaves its ports' timing as it was does not
+start the unit again.
 The ECO and the patch run under a stall guard (`flow/stall_guard.sh`): a stage
 whose log stands still for 20 minutes is ended, and an ECO so ended hands on
 the best of its finished routes (`flow/eco_fallback.sh`) and says so in its
