@@ -137,6 +137,10 @@ set core_to_tap [get_cells {u_tap.u_sync.meta* u_tap.fail_held* u_tap.status_hel
 # tck to clk_core: BIST and status requests
 set_max_delay 8.51 -ignore_clock_latency -from [get_clocks tck] -to $tap_to_core
 
+# trst_n to clk_core: the port carries the TAP's 20 ns of input delay, so its
+# bound counts one core period beyond that delay
+set_max_delay [expr {20.0 + 8.51}] -ignore_clock_latency -from [get_ports trst_n] -to $tap_to_core
+
 # tck to clk_core: no hold check on an asynchronous crossing
 set_false_path -hold -from [get_clocks tck] -to $tap_to_core
 
