@@ -18,15 +18,15 @@ vpu,wire_length_um,3.05265e+06
 vpu_line,bench_drop_to_swap_cycles,2529
 vpu_line,bench_symbol_cycles,2048
 vpu_line,bench_tone_latency_cycles,9
-vpu_line,cell_area_um2,400886
+vpu_line,cell_area_um2,400870
 vpu_line,core_area_um2,1.08852e+06
 vpu_line,die_area_um2,1.11436e+06
 vpu_line,excepted_endpoints,0
 vpu_line,exceptions,4
-vpu_line,hold_slack_ns,0.020096
+vpu_line,hold_slack_ns,0.064704
 vpu_line,period_ns,8.51
-vpu_line,power_mw,15.4782
-vpu_line,setup_slack_ns,0.026615
+vpu_line,power_mw,15.4422
+vpu_line,setup_slack_ns,0.268288
 vpu_line,synth_cells,24713
-vpu_line,timed_endpoints,16536
-vpu_line,wire_length_um,1.23323e+06
+vpu_line,timed_endpoints,16530
+vpu_line,wire_length_um,1.23601e+06
