@@ -11,8 +11,7 @@ within two symbols. The unit (`vpu`) holds four copies of one hardened partition
 
 ![routed unit](runs/img/vpu_final.png)
 
-The routed unit of release 1.1 (runs L32 and T36 as the clean checkout of
-commit 97f24b4 rebuilt them, *Release 1.1 from a clean checkout* in
+The routed unit of this commit's layout (runs T38 and L34, *T38* in
 `runs/runs.rst`), drawn by `flow/image.py` from the final DEF. Each standard
 cell is a box in the colour of its unit or class, and filler and wiring are not
 drawn. The partitions are their abstracts along the north edge, and the grey
@@ -41,12 +40,21 @@ unit of most of the cells that share their small nets. The partition's own pictu
 | grey boxes | SRAMs | SRAMs |
 | white boxes | partitions | |
 
-**This commit is not signed off.** It holds four repairs of the unit's RTL
-and a new partition grid, which need one new layout of both levels (runs L33
-and T37, `runs/runs.rst`, *L33 and T37*). That layout has not been finished:
-the partition reached its patch and the unit its detailed route. Release 1.1
-below, at commit 97f24b4, is the last layout that signs off, and its figures
-are of the RTL before the repairs. The changes:
+**This commit is signed off at the partition and not at the unit.** It holds
+four repairs of the unit's RTL and a new partition grid, laid out again as
+runs L34 (the partition, a patch on L33's route) and T38 (the unit, on L34's
+views), `runs/runs.rst`, *L33 and T37*, *L34* and *T38*:
+
+| level | run | sign-off | open |
+|---|---|---|---|
+| `vpu_line` | L34 | SIGNOFF PASS, 28 checks; setup +0.268 ns, hold +0.065 ns | none |
+| `vpu` | T38 | SIGNOFF FAIL on `clocks` and `mutants`, every other check passing; setup and hold met | port skew 0.50161 ns against 0.5 at the slow corner (5 of 530 port registers); mutation test 25 of 30 against 26 |
+
+Both misses of the unit stand in `signoff/pending`. T38's stages up to the
+route ran on the constraints before the bound of `trst_n` was mended, and its
+ECO, patch and sign-off on the mended ones (*T38*). Release 1.1 below, at
+commit 97f24b4, is the last layout that signs off at both levels, and its
+figures are of the RTL before the repairs. The changes:
 
 * A first tone that cuts an open symbol now passes in its own cycle, so
   symbols cut in a row keep nine cycles from west to east (they took 10, 11
@@ -64,7 +72,8 @@ are of the RTL before the repairs. The changes:
 
 The unit bench has twelve runs (`cuts` is new, and `resets` now sweeps a core
 reset over both TAP handshakes at two `tck` periods and powers up from random
-states); all pass on this RTL.
+states, and `drops` sends two leaves close together, each cutting a symbol);
+all pass on this RTL.
 
 **Release 1.1 gives SIGNOFF PASS at both levels, and its unit fails `--release`
 on the mutation test alone.** `make -k signoff` in a clean
