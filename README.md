@@ -203,7 +203,18 @@ Open items
 
 No sign-off limit is unmet in the sign-off of either level of release 1.0 or
 1.1. The unit of release 1.1 failed `--release` on the mutation test's bar
-(below). `signoff/pending` holds three rows of the project's own for release 1.1:
+(below). At this commit the unit's layout T38 misses two sign-off limits, which
+stand in `signoff/pending` with the project's own rows:
+
+* The unit's port skew at the slow corner in func and mbist, 0.50161 ns
+  against 0.5 ns: 5 of 530 port registers, the latest `u_east.east_data[83]`
+  at 3.822 ns against the mean of 3.321 ns. Their clock driver is already an
+  `sg13g2_buf_8`, the largest cell that the patch's port-skew step chooses,
+  so the patch left it (FLW-0962). No further route was run.
+* The unit's mutation test, 25 of 30 against 26, in T38's sign-off with no
+  other run on the machine, and 17 of 20 in control logic (below).
+
+The project's own rows, from release 1.1:
 
 * The partition's placed utilization on the held outline, 50.6% against
   53 +- 2 (the floorplan check on L32's placed partition), since shared ties
@@ -275,16 +286,20 @@ What stays open or was not done:
   corner on `u_west.input_beat[6]` into `u_pkt.load_left[6]`, in sign-off and
   in the flat check (+0.004 ns). T36 signs off with +0.047 ns.
 * On the repaired RTL the unit's mutation test caught 25 of 30, with the
-  same five survivors as on release 1.1, in a run beside the partition's flow
-  and a CI run.
+  same five survivors as on release 1.1, in T38's sign-off. Their port traces
+  in all twelve runs equal those of the unmutated unit, and the reasoning for
+  each is in `doc/verification.rst`, *What is not checked*. The `drops` run's
+  two close leaves now catch the control mutant that lets `corr_ready` ignore
+  the drop queue (17 of 20 in control logic).
 * The partition's Metal5 straps and their 12,094 stacks slow its detailed
   routing: about 30 minutes a route against about 13 on release 1.1.
-  Synthesis to the first route took 49 minutes against 31, and the ECO three
+  Synthesis to the first route took 49 minutes against 31, and L33's ECO three
   hours for four routes against 37 minutes. A coarser stack pitch was not
   tried.
-* The crossings of the new `trst_n` synchronizer and served flag have not
-  been judged by `signoff`, whose crossings check reads the unit's final
-  database.
+* The partition's patch routes the whole design again, since routing only
+  the touched nets stopped the router on kept wires (DRT-1010), also through a
+  DEF (`runs/runs.rst`, *L34*). Each full route moves the row bus's output
+  paths by up to 0.5 ns, so the partition's patch repairs setup under 0.4 ns.
 * The kit's density rules are not run: the unit is handed over without metal
   fill, which the chip's fill provides (`doc/integration.rst`).
 * The ECO keeps its slew and capacitance margins of 20%. They cost 80 um2 in
