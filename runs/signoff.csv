@@ -5,10 +5,10 @@ vpu,bench_tone_latency_cycles,9
 vpu,cell_area_um2,398500
 vpu,core_area_um2,8.88355e+06
 vpu,die_area_um2,9.01867e+06
-vpu,excepted_endpoints,262
-vpu,exceptions,10
+vpu,excepted_endpoints,277
+vpu,exceptions,11
 vpu,hold_slack_ns,0.046831
-vpu,max_delays_ns,8.51
+vpu,max_delays_ns,37.02
 vpu,period_ns,8.51
 vpu,power_mw,88.9528
 vpu,setup_slack_ns,0.172082
