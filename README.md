@@ -223,16 +223,12 @@ The project's own rows, from release 1.1:
   outline nor its pins; release 1.1 keeps the outline.
 * The ungated trunk in idle, 6.27 mW against the target of 4.15 mW, after
   the attempts below.
-* The partition's share of the static drop by `make ir-drop` with the
-  full-load activity, VDD 6.69 mV (0.557%) against 0.4% on release 1.1 (3.55
-  mV on release 1.0), while sign-off's own drop of the partition is 0.081%.
-  The worst spots were local, at single via stacks between the Metal1 rails
-  and the TopMetal1 stripes with a strong cell beside them. The partition's
-  grid at this commit adds Metal5 straps on every rail with a stack every
-  15.36 um. On L33's clock-tree database, with the same vectorless power
-  (49.0 mW), OpenROAD's solver gives a worst VDD drop of 0.392 mV with the
-  straps against 5.31 mV without them (`runs/runs.rst`, *L33 and T37*);
-  `make ir-drop` has not been run on the new layout, which is not finished.
+
+The partition's share of the static drop by `make ir-drop`, listed open on
+release 1.1 (VDD 6.69 mV, 0.557% against 0.4%), is met on L34 and T38 with the
+partition's Metal5 straps: VDD 0.40 mV and VSS 0.41 mV (0.034%) at full load,
+the unit's share 0.405% and 0.343% against 1.2%, and the total at 1.25 times
+full load 0.506% and 0.428% against 2% (`runs/runs.rst`, *T38*).
 
 What stays open or was not done:
 
