@@ -242,41 +242,40 @@ part, since the top's own cells and SRAMs then draw 8.54 of the 10.61 mW.
 
 The specification's static drop limit of 2% per rail at 1.25 times full load is
 shared out as 1.2% for the top and 0.4% for the partition at full load. With
-ideal supplies at the six taps, ``make ir-drop`` gives these drops on L32 and
-T36, beside those of release 1.0 (L31 and T33):
+ideal supplies at the six taps, ``make ir-drop`` gives these drops on this
+layout (L34 and T38), beside those of release 1.1 (L32 and T36):
 
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
 
    * - drop
+     - VDD, L34 and T38
+     - VSS, L34 and T38
      - VDD, L32 and T36
      - VSS, L32 and T36
-     - VDD, L31 and T33
-     - VSS, L31 and T33
    * - top at full load (limit 1.2%)
+     - 4.86 mV, 0.405%
+     - 4.11 mV, 0.343%
      - 6.75 mV, 0.562%
      - 5.02 mV, 0.419%
-     - 5.89 mV, 0.491%
-     - 6.40 mV, 0.533%
    * - partition at full load (limit 0.4%)
+     - 0.40 mV, 0.034%
+     - 0.41 mV, 0.034%
      - 6.69 mV, 0.557%
      - 1.78 mV, 0.149%
-     - 3.55 mV, 0.296%
-     - 2.36 mV, 0.197%
    * - total at 1.25 times full load (limit 2%)
+     - 6.08 mV, 0.506%
+     - 5.14 mV, 0.428%
      - 10.72 mV, 0.894%
      - 6.28 mV, 0.523%
-     - 7.36 mV, 0.614%
-     - 8.00 mV, 0.666%
 
-``make ir-drop`` fails on L32 and T36, because the partition's VDD drop at full
-load is 0.557% against its share of 0.4%. The worst point lies near the
-partition's lower left corner, at ``u_mac`` cells about (6.9, 41.3) um from its
-origin, where the partition's sign-off also finds its worst VDD drop. The totals
-still meet 2%, and the total on VDD is worst in ``u_line1``, where on VSS it is
-worst at the top's own cells. The chip's own drop up to the taps adds to these
-figures.
+``make ir-drop`` passes on L34 and T38. On L32 and T36 it failed on the
+partition's VDD drop, 0.557% against its share of 0.4%, at single via stacks
+between the Metal1 rails and the TopMetal1 stripes. The partition's Metal5
+straps on every rail, with a stack every 15.36 um, took that share to 0.034%.
+The totals are worst at the top's own cells. The chip's own drop up to the taps
+adds to these figures.
 
 Boundary timing
 ---------------
