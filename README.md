@@ -232,6 +232,11 @@ full load 0.506% and 0.428% against 2% (`runs/runs.rst`, *T38*).
 
 What stays open or was not done:
 
+* T38's hold margin is +0.0002 ns at the fast corner in sign-off and +0.000 ns
+  in flat timing, on `u_west.input_beat[30]` into `u_west.tone_data[30]`, a
+  direct connection whose clocks arrive 0.31 ns apart. The patch repairs hold
+  only under 0 after its route, so it did not take another round.
+
 * Release 1.1's trunk budget: the ungated trunk's loads, added up by the
   review of the release 1.1 plan, come to 3.6 to 4.9 mW in idle against 4.15 mW
   (`doc/design_review.rst`, 21), and T36 measures 6.27 mW: trunk buffers 2.36,
