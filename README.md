@@ -48,7 +48,7 @@ views), `runs/runs.rst`, *L33 and T37*, *L34* and *T38*:
 | level | run | sign-off | open |
 |---|---|---|---|
 | `vpu_line` | L34 | SIGNOFF PASS, 28 checks; setup +0.268 ns, hold +0.065 ns | none |
-| `vpu` | T38 | SIGNOFF FAIL on `clocks` and `mutants`, every other check passing; setup and hold met | port skew 0.50161 ns against 0.5 at the slow corner (5 of 530 port registers); mutation test 25 of 30 against 26 |
+| `vpu` | T38 | SIGNOFF FAIL on `clocks`, `mutants` and `record` (the new `trst_n` bound, since recorded), every design check else passing; setup and hold met | port skew 0.50161 ns against 0.5 at the slow corner (5 of 530 port registers); mutation test 25 of 30 against 26 |
 
 Both misses of the unit stand in `signoff/pending`. T38's stages up to the
 route ran on the constraints before the bound of `trst_n` was mended, and its
