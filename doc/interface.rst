@@ -549,11 +549,12 @@ and follows ``tms`` from the third, so ``tms`` should be held at 1 for two
 ``tck`` cycles after the reset. The two resets may be asserted in any order or together. ``clk_core``
 must run throughout a core reset, and ``tck`` throughout a TAP reset.
 
-A BIST start is pending from its Update-DR until the TAP has taken the core's
-acknowledge, which is at least three rising edges of ``tck`` later. A status
-request is pending from its Update-DR until the core has answered it, two to
-three rising edges of ``clk_core`` after the rising ``tck`` edge that ends
-Update-DR. The core keeps that answer, with its snapshot, through a reset, so
+A BIST start is pending from its Update-DR: the TAP makes each request at the
+rising edge of ``tck`` that ends Update-DR, and the request is pending from that
+edge. A BIST start stays pending until the TAP has taken the core's
+acknowledge, at least three rising edges of ``tck`` later, and a status request
+until the core has answered it, two to three rising edges of ``clk_core``
+later. The core keeps that answer, with its snapshot, through a reset, so
 a status request answered before the reset reads fresh 1 with the status from
 before it. The core reset's span for these rules runs from the third rising
 edge of ``clk_core`` after ``rst_n`` falls to the second after it rises.

@@ -391,12 +391,12 @@ Two four-phase level handshakes cross from ``tck`` to ``clk_core``: the BIST
 start and the status snapshot. Each request and acknowledge passes a
 ``vpu_sync``. The rules are these:
 
-* The TAP raises a request at its Update-DR when its synchronized acknowledge
-  is 0, and otherwise once the acknowledge has fallen. It keeps the request
-  until it has seen the acknowledge at two edges in a row, then lowers it. A
-  core reset can cut the BIST acknowledge to two core cycles, which the TAP
-  sees at one edge at most, so the request stays up until the core answers it
-  again after the reset.
+* The TAP raises a request at its Update-DR, at the rising edge of ``tck``
+  that ends that state, when its synchronized acknowledge is 0, and otherwise
+  once the acknowledge has fallen. It keeps the request until it has seen the
+  acknowledge at two edges in a row, then lowers it. A core reset can cut the
+  BIST acknowledge to two core cycles, which the TAP sees at one edge at most,
+  so the request stays up until the core answers it again after the reset.
 * The core acts on a request only on a rising edge that it has seen since its
   own reset ended. A request that is already high when the core's reset ends
   is acknowledged without being acted on, and the aborted bits are set. The

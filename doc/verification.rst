@@ -427,7 +427,7 @@ What is not checked
   run.
 * The status snapshot is checked to hold the status from when the request
   reaches the core; the check depends on the TAP raising its request at the
-  second ``tck`` edge after Update-DR.
+  rising ``tck`` edge that ends Update-DR.
 * The mbist run plants one stuck cell (bit 5 of address 100, in every SRAM, by
   the project's SRAM model) and expects every SRAM to fail, so a March test that
   makes no access is caught. It cannot tell fail bits routed to the wrong

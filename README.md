@@ -59,9 +59,9 @@ figures are of the RTL before the repairs. The changes:
 * A first tone that cuts an open symbol now passes in its own cycle, so
   symbols cut in a row keep nine cycles from west to east (they took 10, 11
   and 12 before).
-* A TAP request now rises at its Update-DR, so a core reset in the next
-  `tck` cycle meets it and aborts it (a BIST start was carried out after the
-  reset before).
+* A TAP request now rises at the rising `tck` edge that ends its Update-DR,
+  so a core reset in the next `tck` cycle meets it and aborts it (a BIST
+  start was carried out after the reset before).
 * The status handshake keeps its snapshot through a core reset, and an
   aborted status request leaves fresh at 0 (it read 1 with status 0 before).
 * The core ignores the TAP's requests while `trst_n` is low, so the TAP's
