@@ -1,8 +1,9 @@
 # PATCH ON THE CHOSEN ROUTE
 # The last repairs, made on the ECO's chosen route (eco.tcl) with the timing
 # views that the level is signed off with:
-#   - late port registers lose further delay stages and early ones gain a
-#     buffer (ECO_PORT_SKEW_PORTS),
+#   - late port registers lose further delay stages, or a buffer above a leaf
+#     that is already the largest cell, and early ones gain a buffer
+#     (ECO_PORT_SKEW_PORTS),
 #   - drivers of pins over their limits, or within PATCH_NEAR_SHARE (default
 #     15%) of them, are sized up,
 #   - setup is repaired where it is under PATCH_SETUP_MARGIN and hold where it
@@ -387,6 +388,102 @@ proc delay_short_scan_inputs {block margin cell} {
     return $added
 }
 
+# STAGES ABOVE FULL LEAVES
+# The port-skew step sizes a late port register's leaf driver up to the largest
+# cell that it is given, and no further. On T38's chosen route five east_data
+# registers hung on a leaf that was already that cell, east_port_skew_19_1
+# (sg13g2_buf_8, seven loads, 0.127 ns at the slow corner), and sign-off read
+# the latest 0.502 ns after the mean against the limit of 0.5 ns. The stage
+# above that leaf, the first of the two port-skew buffers (post_cts.tcl), drives
+# nothing else and takes 0.153 ns. So a port register still later than the
+# limit on a leaf of the largest cell loses the nearest buffer above its leaf
+# that has a single load, where no port register below that buffer then comes
+# earlier than the limit. Returns the number of buffers taken out.
+proc remove_stages_above_full_leaves {clock corner limit ports largest} {
+    set block [ord::get_db_block]
+    set registers [port_registers $block $ports]
+    set all [::clock_arrival::latencies [::clock_arrival::macros]]
+    if {![dict exists $all $clock]} {
+        error "no register arrival on $clock"
+    }
+    set times {}
+    set arrivals {}
+    dict for {pin corners} [dict get $all $clock] {
+        if {![dict exists $corners $corner]} {
+            error "[get_full_name $pin]: no arrival at corner $corner"
+        }
+        lappend times [dict get $corners $corner]
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {[dict exists $registers $name]} {
+            dict set arrivals [[dict get $registers $name] getName] [dict get $corners $corner]
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set offsets [dict map {name time} $arrivals {sta::time_sta_ui [expr {$time - $mean}]}]
+    set removed 0
+    foreach name [lsort [dict keys $offsets]] {
+        if {[dict get $offsets $name] <= $limit} {
+            continue
+        }
+        set leaf [[[[$block findInst $name] findITerm CLK] getNet] getFirstOutput]
+        if {$leaf eq "NULL" || [[[$leaf getInst] getMaster] getName] ne $largest} {
+            continue
+        }
+        # Up from the leaf to the nearest buffer with a single load
+        set input [[$leaf getInst] findITerm A]
+        set stage ""
+        while {$input ne "NULL" && [$input getNet] ne "NULL"} {
+            set net [$input getNet]
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set above [$driver getInst]
+            set input [$above findITerm A]
+            if {$input eq "NULL" || ![string match sg13g2_buf_* [[$above getMaster] getName]]} {
+                break
+            }
+            if {[llength [clock_loads $net]] == 1} {
+                set stage $above
+                break
+            }
+        }
+        if {$stage eq ""} {
+            utl::warn FLW 998 [format "%s at %+.3f ns: no single-load buffer above its leaf %s" \
+                $name [dict get $offsets $name] [[$leaf getInst] getName]]
+            continue
+        }
+        set delay [stage_delay $stage]
+        set below [clock_sinks $net]
+        set fits 1
+        dict for {sink one} $below {
+            if {[dict exists $offsets $sink] && [dict get $offsets $sink] - $delay < -$limit} {
+                set fits 0
+            }
+        }
+        if {!$fits} {
+            utl::warn FLW 998 [format "%s at %+.3f ns: %s (%.3f ns) stays, since a port register below it would come too early" \
+                $name [dict get $offsets $name] [$stage getName] $delay]
+            continue
+        }
+        utl::info FLW 999 [format "%s: buffer %s (%.3f ns) taken out above %d registers, for %s at %+.3f ns" \
+            [$stage getName] [[$stage getMaster] getName] $delay [dict size $below] $name [dict get $offsets $name]]
+        dict for {sink one} $below {
+            if {[dict exists $offsets $sink]} {
+                dict set offsets $sink [expr {[dict get $offsets $sink] - $delay}]
+            }
+        }
+        foreach iterm [clock_loads $net] {
+            $iterm connect [$input getNet]
+        }
+        odb::dbInst_destroy $stage
+        odb::dbNet_destroy $net
+        incr removed
+    }
+    utl::info FLW 986 "$removed buffers taken out above leaves of $largest"
+    return $removed
+}
+
 # FIRST ROUND
 set cells_before [cell_states $block]
 remove_fillers
@@ -395,6 +492,11 @@ if {[info exists ::env(PATCH_BRANCH_BUFFERS)]} {
 }
 if {[info exists ::env(ECO_PORT_SKEW_PORTS)]} {
     size_port_clock_drivers clk_core slow 0.40 $::env(ECO_PORT_SKEW_PORTS) {sg13g2_buf_4 sg13g2_buf_8} 6
+    # Read on T38's final route with the kit's extraction, the registers on the
+    # four leaves that had become sg13g2_buf_8 lay 0.480 to 0.502 ns after the
+    # mean, where the patch had estimated them at 0.413 ns at most before its
+    # route again: such leaves lose a stage from 0.35 ns.
+    remove_stages_above_full_leaves clk_core slow 0.35 $::env(ECO_PORT_SKEW_PORTS) sg13g2_buf_8
     # early ones gain a stage (routed_drivers.tcl)
     delay_early_port_registers clk_core slow 0.40 $::env(ECO_PORT_SKEW_PORTS) sg13g2_buf_2
 }
