@@ -480,7 +480,7 @@ proc remove_stages_above_full_leaves {clock corner limit ports largest} {
         odb::dbNet_destroy $net
         incr removed
     }
-    utl::info FLW 986 "$removed buffers taken out above leaves of $largest"
+    utl::info FLW 953 "$removed buffers taken out above leaves of $largest"
     return $removed
 }
 
