@@ -2,19 +2,19 @@ name,figure,value
 vpu,bench_drop_to_swap_cycles,2529
 vpu,bench_symbol_cycles,2048
 vpu,bench_tone_latency_cycles,9
-vpu,cell_area_um2,398500
+vpu,cell_area_um2,398644
 vpu,core_area_um2,8.88355e+06
 vpu,die_area_um2,9.01867e+06
 vpu,excepted_endpoints,277
 vpu,exceptions,11
-vpu,hold_slack_ns,0.046831
+vpu,hold_slack_ns,0.021506
 vpu,max_delays_ns,37.02
 vpu,period_ns,8.51
-vpu,power_mw,88.9528
-vpu,setup_slack_ns,0.172082
-vpu,synth_cells,15208
-vpu,timed_endpoints,20350
-vpu,wire_length_um,3.05265e+06
+vpu,power_mw,88.8837
+vpu,setup_slack_ns,0.081663
+vpu,synth_cells,15321
+vpu,timed_endpoints,20371
+vpu,wire_length_um,3.05777e+06
 vpu_line,bench_drop_to_swap_cycles,2529
 vpu_line,bench_symbol_cycles,2048
 vpu_line,bench_tone_latency_cycles,9

@@ -11,7 +11,7 @@ within two symbols. The unit (`vpu`) holds four copies of one hardened partition
 
 ![routed unit](runs/img/vpu_final.png)
 
-The routed unit of this commit's layout (runs T38 and L34, *T38* in
+The routed unit of this commit's layout (runs T39 and L34, *T39* in
 `runs/runs.rst`), drawn by `flow/image.py` from the final DEF. Each standard
 cell is a box in the colour of its unit or class, and filler and wiring are not
 drawn. The partitions are their abstracts along the north edge, and the grey
@@ -42,19 +42,20 @@ unit of most of the cells that share their small nets. The partition's own pictu
 
 **This commit is signed off at the partition and not at the unit.** It holds
 four repairs of the unit's RTL and a new partition grid, laid out again as
-runs L34 (the partition, a patch on L33's route) and T38 (the unit, on L34's
-views), `runs/runs.rst`, *L33 and T37*, *L34* and *T38*:
+runs L34 (the partition, a patch on L33's route) and T39 (the unit on L34's
+views, T38's ECO route patched again), `runs/runs.rst`, *L33 and T37*, *L34*,
+*T38* and *T39*:
 
 | level | run | sign-off | open |
 |---|---|---|---|
 | `vpu_line` | L34 | SIGNOFF PASS, 28 checks; setup +0.268 ns, hold +0.065 ns | none |
-| `vpu` | T38 | SIGNOFF FAIL on `clocks`, `mutants` and `record` (the new `trst_n` bound, since recorded), every design check else passing; setup and hold met | port skew 0.50161 ns against 0.5 at the slow corner (5 of 530 port registers); mutation test 25 of 30 against 26 |
+| `vpu` | T39 | SIGNOFF OPEN on `mutants`, 31 checks passing; setup +0.082 ns, hold +0.022 ns, port skew 0.405 ns | mutation test 25 of 30 against 26 |
 
-Both misses of the unit stand in `signoff/pending`. T38's stages up to the
-route ran on the constraints before the bound of `trst_n` was mended, and its
-ECO, patch and sign-off on the mended ones (*T38*). Release 1.1 below, at
-commit 97f24b4, is the last layout that signs off at both levels, and its
-figures are of the RTL before the repairs. The changes:
+The unit's miss stands in `signoff/pending`. T39's stages up to the route
+are T38's, which ran on the constraints before the bound of `trst_n` was
+mended; its ECO, patch and sign-off ran on the mended ones (*T38*, *T39*).
+Release 1.1 below, at commit 97f24b4, is the last layout that signs off at
+both levels, and its figures are of the RTL before the repairs. The changes:
 
 * A first tone that cuts an open symbol now passes in its own cycle, so
   symbols cut in a row keep nine cycles from west to east (they took 10, 11
@@ -203,16 +204,15 @@ Open items
 
 No sign-off limit is unmet in the sign-off of either level of release 1.0 or
 1.1. The unit of release 1.1 failed `--release` on the mutation test's bar
-(below). At this commit the unit's layout T38 misses two sign-off limits, which
-stand in `signoff/pending` with the project's own rows:
+(below). At this commit the unit's layout T39 misses one sign-off limit, which
+stands in `signoff/pending` with the project's own rows:
 
-* The unit's port skew at the slow corner in func and mbist, 0.50161 ns
-  against 0.5 ns: 5 of 530 port registers, the latest `u_east.east_data[83]`
-  at 3.822 ns against the mean of 3.321 ns. Their clock driver is already an
-  `sg13g2_buf_8`, the largest cell that the patch's port-skew step chooses,
-  so the patch left it (FLW-0962). No further route was run.
-* The unit's mutation test, 25 of 30 against 26, in T38's sign-off with no
+* The unit's mutation test, 25 of 30 against 26, in T39's sign-off with no
   other run on the machine, and 17 of 20 in control logic (below).
+
+T38's port skew of 0.50161 ns against 0.5 ns at the slow corner is met on
+T39 with 0.40519 ns: the patch takes a buffer out above a late port
+register's leaf that is already its largest cell (`runs/runs.rst`, *T39*).
 
 The project's own rows, from release 1.1:
 
@@ -231,11 +231,6 @@ the unit's share 0.405% and 0.343% against 1.2%, and the total at 1.25 times
 full load 0.506% and 0.428% against 2% (`runs/runs.rst`, *T38*).
 
 What stays open or was not done:
-
-* T38's hold margin is +0.0002 ns at the fast corner in sign-off and +0.000 ns
-  in flat timing, on `u_west.input_beat[30]` into `u_west.tone_data[30]`, a
-  direct connection whose clocks arrive 0.31 ns apart. The patch repairs hold
-  only under 0 after its route, so it did not take another round.
 
 * Release 1.1's trunk budget: the ungated trunk's loads, added up by the
   review of the release 1.1 plan, come to 3.6 to 4.9 mW in idle against 4.15 mW
@@ -287,9 +282,9 @@ What stays open or was not done:
   corner on `u_west.input_beat[6]` into `u_pkt.load_left[6]`, in sign-off and
   in the flat check (+0.004 ns). T36 signs off with +0.047 ns.
 * On the repaired RTL the unit's mutation test caught 25 of 30, with the
-  same five survivors as on release 1.1, in T38's sign-off. Their port traces
-  in all twelve runs equal those of the unmutated unit, and the reasoning for
-  each is in `doc/verification.rst`, *What is not checked*. The `drops` run's
+  same five survivors as on release 1.1, in the sign-offs of T38 and T39.
+  Their port traces in all twelve runs equal those of the unmutated unit, and
+  the reasoning for each is in `doc/verification.rst`, *What is not checked*. The `drops` run's
   two close leaves now catch the control mutant that lets `corr_ready` ignore
   the drop queue (17 of 20 in control logic).
 * The partition's Metal5 straps and their 12,094 stacks slow its detailed
