@@ -243,20 +243,20 @@ part, since the top's own cells and SRAMs then draw 8.54 of the 10.61 mW.
 The specification's static drop limit of 2% per rail at 1.25 times full load is
 shared out as 1.2% for the top and 0.4% for the partition at full load. With
 ideal supplies at the six taps, ``make ir-drop`` gives these drops on this
-layout (L34 and T38), beside those of release 1.1 (L32 and T36):
+layout (L34 and T39), beside those of release 1.1 (L32 and T36):
 
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
 
    * - drop
-     - VDD, L34 and T38
-     - VSS, L34 and T38
+     - VDD, L34 and T39
+     - VSS, L34 and T39
      - VDD, L32 and T36
      - VSS, L32 and T36
    * - top at full load (limit 1.2%)
-     - 4.86 mV, 0.405%
-     - 4.11 mV, 0.343%
+     - 4.96 mV, 0.413%
+     - 4.05 mV, 0.337%
      - 6.75 mV, 0.562%
      - 5.02 mV, 0.419%
    * - partition at full load (limit 0.4%)
@@ -265,12 +265,12 @@ layout (L34 and T38), beside those of release 1.1 (L32 and T36):
      - 6.69 mV, 0.557%
      - 1.78 mV, 0.149%
    * - total at 1.25 times full load (limit 2%)
-     - 6.08 mV, 0.506%
-     - 5.14 mV, 0.428%
+     - 6.20 mV, 0.516%
+     - 5.06 mV, 0.421%
      - 10.72 mV, 0.894%
      - 6.28 mV, 0.523%
 
-``make ir-drop`` passes on L34 and T38. On L32 and T36 it failed on the
+``make ir-drop`` passes on L34 and T39. On L32 and T36 it failed on the
 partition's VDD drop, 0.557% against its share of 0.4%, at single via stacks
 between the Metal1 rails and the TopMetal1 stripes. The partition's Metal5
 straps on every rail, with a stack every 15.36 um, took that share to 0.034%.

@@ -225,10 +225,10 @@ The project's own rows, from release 1.1:
   the attempts below.
 
 The partition's share of the static drop by `make ir-drop`, listed open on
-release 1.1 (VDD 6.69 mV, 0.557% against 0.4%), is met on L34 and T38 with the
+release 1.1 (VDD 6.69 mV, 0.557% against 0.4%), is met on L34 and T39 with the
 partition's Metal5 straps: VDD 0.40 mV and VSS 0.41 mV (0.034%) at full load,
-the unit's share 0.405% and 0.343% against 1.2%, and the total at 1.25 times
-full load 0.506% and 0.428% against 2% (`runs/runs.rst`, *T38*).
+the unit's share 0.413% and 0.337% against 1.2%, and the total at 1.25 times
+full load 0.516% and 0.421% against 2% (`runs/runs.rst`, *T39*).
 
 What stays open or was not done:
 
