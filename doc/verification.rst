@@ -475,7 +475,11 @@ What is not checked
     engine. Stages 2 to 4 then load in every cycle, but each copies the stage
     before it, so the normalization still takes the right address and shift.
     The engine's busy term also holds the partition's root clock gate open,
-    which changes only power.
+    which changes only power. A watch on each partition's root enable in the
+    ``idle`` run, bound to ``vpu_line``, failed on an RTL copy with this fault
+    in all four partitions (open in all 11,835 watched cycles) and passed on
+    the design. It was not kept, since sign-off's design check refuses a bench
+    that reaches inside the design (``bench/inside``).
   - The read of partition 2's bank B stuck at 1 at its collar. The SRAM then
     reads in every cycle in which its functional port is open, but the data
     register behind it loads only in the cycle after a read of the bank
