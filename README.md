@@ -54,6 +54,8 @@ views, T38's ECO route patched again), `runs/runs.rst`, *L33 and T37*, *L34*,
 The unit's miss stands in `signoff/pending`. T39's stages up to the route
 are T38's, which ran on the constraints before the bound of `trst_n` was
 mended; its ECO, patch and sign-off ran on the mended ones (*T38*, *T39*).
+Neither L34 nor T39 has been built by one `make -k signoff` from a clean
+checkout: both ran stage by stage in one build folder, as their records say.
 Release 1.1 below, at commit 97f24b4, is the last layout that signs off at
 both levels, and its figures are of the RTL before the repairs. The changes:
 
