@@ -1,10 +1,10 @@
 # HAND-OFF VIEWS
 # The views are written from the final databases and the sign-off runs that
 # read them. Nothing here starts a flow step, so a missing input stops the target.
-# The runs named by default are those of release 1.1, which a make signoff of a
-# clean checkout builds.
-VIEWS_RUN_LINE ?= L32
-VIEWS_RUN_TOP ?= T36
+# The runs named by default are L34 and T39, the layout of this RTL and flow.
+# Name others with VIEWS_RUN_LINE and VIEWS_RUN_TOP.
+VIEWS_RUN_LINE ?= L34
+VIEWS_RUN_TOP ?= T39
 VIEWS_SIGNOFF_LINE ?= $(PROJECT_ROOT)/build/signoff/vpu_line
 VIEWS_SIGNOFF_TOP ?= $(PROJECT_ROOT)/build/signoff/vpu
 
