@@ -60,7 +60,11 @@ proc derated_check_margins {} {
                     set kind [expr {$path_delay eq "max" ? "setup" : "hold"}]
                     foreach end [find_timing_paths -${input_edge}_from $port -path_delay $path_delay \
                                      -group_path_count 20 -endpoint_path_count 1] {
-                        if {[$end is_output_delay] || !([$end is_check] || [$end is_gated_clock])} {
+                        # A bound set by set_max_delay (trst_n into its core
+                        # synchronizer) counts as the check it replaces, as
+                        # the writer counts it.
+                        if {[$end is_output_delay]
+                            || !([$end is_check] || [$end is_gated_clock] || [$end is_path_delay])} {
                             continue
                         }
                         set target [$end target_clk]
