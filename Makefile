@@ -62,14 +62,12 @@ ci-flow: line-ci
 	$(MAKE) early-top VIEW_SOURCE=3_6_place_repair_timing
 	$(MAKE) vpu-check VIEW_SOURCE=3_6_place_repair_timing
 
-# CI leaves out the unit's mutation test, which make mutants and sign-off run.
-# Its verdict turns on one sequencer mutant that the tool sets aside only when
-# its analysis ends within a CPU limit of 17 s, which patience does not raise.
-# That analysis's prover took 13.1 s in a test that passed, and the whole
-# command 17.9 to 20.0 s of CPU in three runs on this machine while a flow ran,
-# so the same RTL and bench gave 26 or 25 of 30.
+# The unit's mutation test stands open at 25 of 30 on its pending row. The
+# tool sets the sequencer mutant roles_set_next after quiet_ok aside only when
+# its analysis ends within 17 s of CPU, and on this RTL the analysis takes
+# 20.3 s alone on this machine, so the test gives the same verdict every run.
 ci:
-	$(MAKE) -j 4 --output-sync=target bench-line bench-top mutants-line coverage test-check-arcs ci-flow
+	$(MAKE) -j 4 --output-sync=target bench-line bench-top mutants-line mutants-top coverage test-check-arcs ci-flow
 
 # The timing views' check arcs with the derates (flow/check_arcs.tcl)
 test-check-arcs:
