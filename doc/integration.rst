@@ -10,9 +10,9 @@ names the run and the commit of each file (see `Hand-off views`_).
 **This layout is signed off at the partition and not at the unit.** Sign-off of
 L34 gives SIGNOFF PASS (28 checks). Sign-off of T39 gives SIGNOFF OPEN on the
 mutation test alone (25 of 30 mutants caught, against 26), and all 31 other
-checks pass. The miss lies in the bench, not in the layout, and it stands in
-``signoff/pending``, so hand-off goes on from this layout as the best routed
-database. Neither run was built by one ``make -k signoff`` from a clean
+checks pass. The miss is the testbench's mutation score, not a fault of the
+layout, and it stands in ``signoff/pending``, so hand-off goes on from this
+layout as the best routed database. Neither run was built by one ``make -k signoff`` from a clean
 checkout. Both levels went stage by stage through the make targets in one build
 folder, and the unit's stages up to the route ran on the constraints before the
 bound of ``trst_n`` was mended (*Runs*, sections *L34*, *T38* and *T39*).
