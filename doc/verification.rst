@@ -438,12 +438,13 @@ What is not checked
   bench is an extra bench, which does not count at a release. In ``signoff run
   --release`` of L31, without it, the partition caught 26 of 30 and 16 of 20,
   and both levels met both bars.
-* On release 1.1's RTL the top's test catches 25 or 26 of 30, at a bar of 26.
+* On release 1.1's RTL the top's test caught 25 or 26 of 30, at a bar of 26.
   Sign-off sets the sequencer mutant ``roles_set_next`` after ``quiet_ok``
   stuck at 1 aside, as changing only the SRAMs' idle pins, when its analysis
   ends within a CPU limit of 17 s, and keeps it a survivor otherwise (two of
-  seven runs on this machine set it aside). CI leaves the top's test out for
-  that reason; ``make mutants`` and sign-off run it.
+  seven runs on this machine set it aside then). On the repaired RTL that
+  analysis takes 20.3 s of CPU with nothing else on the machine, so the test
+  stands at 25 of 30 in every run, and CI runs it on its pending row.
 * The close leaves of the ``drops`` run catch the control mutant that lets
   ``corr_ready`` ignore the drop queue. The second cut leaves a refetch
   pending, so the swap window opens in the cycle after the second leave's drop

@@ -341,7 +341,7 @@ Use
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off of function at both levels (design, bench, coverage, and the partition's mutation test; the unit's is left out, see *Open items*), the partition flow through global placement with its checks, the early timing checks of both levels and the floorplan checks of both placed levels |
+| `bash .ci/run` | the test command: sign-off of function at both levels (design, bench, coverage and the mutation test; the unit's mutation test stands open on its pending row, see *Open items*), the partition flow through global placement with its checks, the early timing checks of both levels and the floorplan checks of both placed levels |
 | `make -k signoff` | both levels from a clean checkout to GDS with the ECO and the patch, `signoff run` of each, then the project's own scripts (hours; outside CI; serial only, since under `-j` a level's ECO looks for the routed database before the route target has made it) |
 | `make line-eco`, `make vpu-eco` | the flow of each level to its final database and GDS |
 | `make views` | the hand-off views of both levels in `build/views` |
