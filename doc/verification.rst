@@ -142,10 +142,14 @@ for the first review and S for the second.
      - F1, F5, F6, F8, S3
    * - ``drops``
      - Two lines dropping together across a quiet symbol (run length 2), three
-       lines in one symbol, one drop 12 tones before a swap window; each prints
-       its drop-to-swap count. Then, with lines 0 and 2 in service, a leave of
-       line 0 that cuts a 40-tone symbol, a second 40-tone symbol at once and a
-       leave of line 2 that cuts it. Both lines must go out of service.
+       lines in one symbol, a leave of line 1 whose header cuts a load of row 2
+       after 200 words with four lines in service, and one drop 12 tones before
+       a swap window; each prints its drop-to-swap count. After the cut load,
+       rows 2 and 3 must read as not loaded, an SRA on row 2 is refused with
+       code 4, and row 2 is loaded again and used by an SRA. Then, with lines
+       0 and 2 in service, a leave of line 0 that cuts a 40-tone symbol, a
+       second 40-tone symbol at once and a leave of line 2 that cuts it. Both
+       lines must go out of service.
      - F2, F3, F6
    * - ``merges``
      - A leave at a symbol boundary, then a detector drop 900 tones into the
@@ -471,6 +475,10 @@ What is not checked
     setup with fewer than 16 quiet cycles. A setup starts from idle, which
     follows a reset, a drain that has waited for 16 quiet cycles or a cancelled
     setup, and neither idle nor setup sends a word command or a row word.
+    A coefficient load writes only the staging memories, so a leave that cuts
+    a load does not shorten the wait either. With this fault in an RTL copy,
+    all twelve runs pass, the cut load of ``drops`` among them, and on the
+    unit every job setup of the twelve runs found 16 quiet cycles.
   - ``context_valid`` of stage 1 stuck at 1 in partition 2's correction
     engine. Stages 2 to 4 then load in every cycle, but each copies the stage
     before it, so the normalization still takes the right address and shift.

@@ -39,6 +39,7 @@ module vpu_tb;
   localparam int SWEEP_TCK = 8;                // last swept reset acts after the acknowledge has fallen
   localparam int POWER_UP_STATES = 12;
   localparam real QUIET_CLOCK_FACTOR = 8.0;
+  localparam int CUT_LOAD_WORDS = 200;
   localparam logic [3:0][23:0] SATURATING_TONES = {
     {12'h7FF, 12'h7FF}, {12'h800, 12'h800}, {12'h800, 12'h7FF}, {12'h7FF, 12'h800}
   };
@@ -2769,6 +2770,7 @@ module vpu_tb;
   // Drops together and near a window
   task automatic run_drops();
     longint start_edge;
+    longint leave_edge;
     int symbol_seen;
     start_run(1);
     push_write(REG_DROP_RUN, 32'd2);
@@ -2800,6 +2802,39 @@ module vpu_tb;
     if (configs[0].service !== 4'b0100)
       fail("triple drop: more than line 2 in service");
     push_write(REG_DROP_ACK, 32'hF);
+
+    // Leave of line 1 cutting a load of row 2 between symbols, row 3 loaded
+    join_lines("rejoin for a cut load", 4'b1111);
+    push_write(REG_STATUS_CLEAR, 32'h0000FC00);
+    load_rows(4'b1000);
+    push_symbol(TONES_106A, 0, 0);
+    make_row(2);
+    push_load(2, 0, GROUPS, CUT_LOAD_WORDS);
+    push_request(OP_LEAVE, 4'b0010);
+    push_symbol(TONES_106A, 0, 0);
+    while (config_taken != config_pushed)
+      @(posedge clk_core);
+    leave_edge = header_edge;
+    if (load_open || load_left != GROUPS - CUT_LOAD_WORDS || drop_events.size() != 1)
+      fail($sformatf("stimulus: the leave did not cut the load (open %0d, %0d words left)", load_open, load_left));
+    $display("load cut by a leave: header taken in cycle %0d, after %0d words", leave_edge, CUT_LOAD_WORDS);
+    wait_west_empty();
+    traffic_until_settled("leave cutting a load", 4, 0);
+    if (configs[0].service !== 4'b1101)
+      fail($sformatf("leave cutting a load: lines %b in service, expected 1101", configs[0].service));
+    check_status("leave cutting a load", 32'd0);
+
+    // Cut row not loaded, then loaded again and used
+    push_write(REG_DROP_ACK, 32'h2);
+    push_request(OP_SRA, 4'b0100);
+    wait_west_empty();
+    check_status("code 4 after a cut load", 32'd0);
+    push_write(REG_STATUS_CLEAR, 32'h0000FC00);
+    load_rows(4'b0100);
+    push_request(OP_SRA, 4'b0100);
+    wait_west_empty();
+    traffic_until_settled("SRA after a cut load", 3, 0);
+    check_status("SRA after a cut load", 32'd0);
 
     // Drop 12 tones before a window
     join_lines("rejoin for window", 4'b1111);
