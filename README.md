@@ -51,7 +51,12 @@ views, T38's ECO route patched again), `runs/runs.rst`, *L33 and T37*, *L34*,
 | `vpu_line` | L34 | SIGNOFF PASS, 28 checks; setup +0.268 ns, hold +0.065 ns | none |
 | `vpu` | T39 | SIGNOFF OPEN on `mutants`, 31 checks passing; setup +0.082 ns, hold +0.022 ns, port skew 0.405 ns | mutation test 25 of 30 against 26 |
 
-The unit's miss stands in `signoff/pending`. T39's stages up to the route
+The unit's miss stands in `signoff/pending`. T39's sign-off ran again at
+commit edb6e59, on the bench with a leave that cuts an open load, and gave
+the same verdict with every other check passing and its recorded figures
+unchanged (`runs/runs.rst`, *T39: hand-off views, CI and the mutation test*).
+Hand-off goes on from this layout all the same: `make views` writes the 27 views
+of L34 and T39, and the integration notes hand them over. T39's stages up to the route
 are T38's, which ran on the constraints before the bound of `trst_n` was
 mended; its ECO, patch and sign-off ran on the mended ones (*T38*, *T39*).
 Neither L34 nor T39 has been built by one `make -k signoff` from a clean
@@ -75,8 +80,8 @@ both levels, and its figures are of the RTL before the repairs. The changes:
 
 The unit bench has twelve runs (`cuts` is new, and `resets` now sweeps a core
 reset over both TAP handshakes at two `tck` periods and powers up from random
-states, and `drops` sends two leaves close together, each cutting a symbol);
-all pass on this RTL.
+states, and `drops` sends two leaves close together, each cutting a symbol,
+and a leave whose header cuts an open coefficient load); all pass on this RTL.
 
 **Release 1.1 gives SIGNOFF PASS at both levels, and its unit fails `--release`
 on the mutation test alone.** `make -k signoff` in a clean
@@ -256,9 +261,9 @@ What stays open or was not done:
   `context_valid` stuck at 1 and a bank's read stuck at 1) change no port by
   reasoning on the RTL: an address already 0, a join that adds lines already in
   service, a root gate held open and reads that nothing uses. None was proved,
-  and no bench at the ports can catch them. CI therefore leaves the unit's
-  mutation test out; `make mutants` and sign-off run it (`runs/runs.rst`, *T36*
-  and *CI and the unit's mutation test*). In the clean build the make's
+  and no bench at the ports can catch them. CI left the unit's mutation test
+  out on release 1.1 for that reason (`runs/runs.rst`, *T36* and *CI and the
+  unit's mutation test*). In the clean build the make's
   sign-off caught 26 of 30 and both `--release` runs 25, the second with the
   machine otherwise idle, so the unit of release 1.1 has not passed
   `--release`. The analysis set the mutant aside in four of twelve runs.
@@ -284,7 +289,15 @@ What stays open or was not done:
   corner on `u_west.input_beat[6]` into `u_pkt.load_left[6]`, in sign-off and
   in the flat check (+0.004 ns). T36 signs off with +0.047 ns.
 * On the repaired RTL the unit's mutation test caught 25 of 30, with the
-  same five survivors as on release 1.1, in the sign-offs of T38 and T39.
+  same five survivors as on release 1.1, in the sign-offs of T38 and T39 and
+  in `--only mutants` with nothing else on the machine. The tool's set-aside
+  analysis of `roles_set_next` now needs 20.3 s of CPU alone against its
+  limit of 17 s, which `patience` does not raise although the tool's help
+  says that it multiplies every time-out, so CI runs the test again on its
+  pending row. An own proof of that survivor on the whole unit did not decide
+  within 40 minutes, and a new bench case (a leave that cuts an open load)
+  does not reach it: every job setup of the twelve runs finds its 16 quiet
+  cycles (`runs/runs.rst`, *T39: hand-off views, CI and the mutation test*).
   Their port traces in all twelve runs equal those of the unmutated unit, and
   the reasoning for each is in `doc/verification.rst`, *What is not checked*. The `drops` run's
   two close leaves now catch the control mutant that lets `corr_ready` ignore
