@@ -49,10 +49,13 @@ it. The four partitions stand in one row along the north edge, line 0 at the
 west, and the unit's own logic and staging SRAMs fill the band along the south
 edge.
 
-The unit routes signals on Metal1 to TopMetal1. Its grid has Metal1 rails,
-vertical TopMetal1 stripes (4 um wide every 60 um) and horizontal TopMetal2
-stripes (10 um wide every 60 um, the longest from x = 18.08 to 4,222.08 um). The
-partitions route on Metal1 to Metal5 and have their supply pins on TopMetal1. The
+The unit routes signals on Metal2 to TopMetal1, and Metal1 carries only the
+cells' pins and rails. Its grid has Metal1 rails, vertical TopMetal1 stripes
+(4 um wide every 60 um) and horizontal TopMetal2 stripes (10 um wide every
+60 um, the longest from x = 18.08 to 4,222.08 um). Over each staging SRAM,
+Metal5 stripes (2 um wide every 15.12 um) join the SRAM's Metal4 supply pins to
+the TopMetal1 stripes. The partitions route signals on Metal2 to Metal5 and
+have their supply pins on TopMetal1. The
 LEF of run T39 obstructs every layer from Metal1 to TopMetal2 over the whole
 outline, except a strip of 9.87 um along the north edge (above y = 2,113.65 um).
 The chip must route no signal over the unit.
@@ -402,7 +405,8 @@ not compared here. A tree builder that balances a hard block on its max clock
 tree path would clock the chip's port registers late by about the worst offset
 in the table, and it must be set to aim at the mean arrival of the unit's port
 registers instead. ``tck`` needs no balancing against ``clk_core``, since every
-crossing between them is synchronized. In ``shift`` the same pin and tree carry
+crossing between them is a two-flop synchronizer or data held stable under a
+synchronized handshake. In ``shift`` the same pin and tree carry
 ``clk_core`` at 25 MHz.
 
 The chip's tree must be balanced on the views of L34 and T39 and on the mean
