@@ -670,8 +670,8 @@ coefficient load is open. The refused bit (bit 14) is then set, done and the
 fail map of an earlier run stay as they were, and the lines stay in service. A
 completed run leaves every line out of service and every staging row not
 loaded, so the host must load the coefficients and join the lines again. A
-core reset during a pending request sets refused and starts no run, and a TAP
-reset during a run lets the run finish.
+core reset during a pending request sets refused and the aborted status bit
+(bit 15) and starts no run, and a TAP reset during a run lets the run finish.
 
 Spare cells
 -----------
