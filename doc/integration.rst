@@ -472,8 +472,9 @@ so that the core can ignore the TAP's requests while ``trst_n`` is low (see
        handshake: lines out of service, 106a mode,
        staging rows not loaded, status cleared, detectors, operations and BIST
        stopped. SRAM contents are kept but not used before a load and a join. A
-       TAP request pending at the reset is acknowledged without being carried
-       out, and sets status bit 15 and the MBIST refused bit. The TAP carries on.
+       TAP request that the reset meets is aborted, or its run stopped, as
+       *Interface of vpu*, Resets, gives; an aborted request sets status bit 15
+       and the MBIST refused bit. The TAP carries on.
      - ``west_ready`` rises within 24 cycles after the reset ends inside, and
        the first west transfer is the first edge at which it and ``west_valid``
        are 1.

@@ -551,13 +551,15 @@ must run throughout a core reset, and ``tck`` throughout a TAP reset.
 
 A BIST start is pending from its Update-DR: the TAP makes each request at the
 rising edge of ``tck`` that ends Update-DR, and the request is pending from that
-edge. A BIST start stays pending until the TAP has taken the core's
-acknowledge, at least three rising edges of ``tck`` later, and a status request
-until the core has answered it, two to three rising edges of ``clk_core``
-later. The core keeps that answer, with its snapshot, through a reset, so
-a status request answered before the reset reads fresh 1 with the status from
-before it. The core reset's span for these rules runs from the third rising
-edge of ``clk_core`` after ``rst_n`` falls to the second after it rises.
+edge. A BIST start stays pending until the TAP has taken the core's acknowledge,
+at the fourth rising edge of ``tck`` after the request, unless a core reset
+meets it. A core reset that acts after the second of these edges stops the run,
+and aborts the start only when the reset's span ends before the fourth. A status
+request stays pending until the core has answered it, two to three rising edges
+of ``clk_core`` later. The core keeps that answer, with its snapshot, through a
+reset, so a status request answered before the reset reads fresh 1 with the
+status from before it. The core reset's span for these rules runs from the third
+rising edge of ``clk_core`` after ``rst_n`` falls to the third after it rises.
 
 At power-up the TAP's registers hold no defined value until its reset has
 acted. When ``trst_n`` is low by the end of the core reset, no request reaches

@@ -394,19 +394,20 @@ start and the status snapshot. Each request and acknowledge passes a
 * The TAP raises a request at its Update-DR, at the rising edge of ``tck``
   that ends that state, when its synchronized acknowledge is 0, and otherwise
   once the acknowledge has fallen. It keeps the request until it has seen the
-  acknowledge at two edges in a row, then lowers it. A core reset can cut the
-  BIST acknowledge to two core cycles, which the TAP sees at one edge at most,
+  acknowledge at two edges in a row, then lowers it. A core reset that acts
+  before the TAP's second rising edge after the request can cut the BIST
+  acknowledge to two core cycles, which the TAP sees at one edge at most,
   so the request stays up until the core answers it again after the reset.
 * The core acts on a request only on a rising edge that it has seen since its
-  own reset ended. A request that is already high when the core's reset ends
-  is acknowledged without being acted on, and the aborted bits are set. The
-  link holds a served flag with the snapshot, so that the TAP takes no
-  snapshot and leaves fresh at 0 for an aborted status request. The status
-  acknowledge, the snapshot and the served flag have no reset: the TAP takes
-  the snapshot some ``tck`` cycles after the acknowledge rises, and a core
-  reset in between would otherwise clear the snapshot of a request that the
-  TAP then counts as answered. The BIST acknowledge is reset, so a start that
-  a reset cut short is answered again after it, as aborted.
+  own reset ended. A request that is already high at the third rising edge of
+  ``clk_core`` after ``rst_n`` rises is acknowledged without being acted on, and
+  the aborted bits are set. The link holds a served flag with the snapshot, so
+  that the TAP takes no snapshot and leaves fresh at 0 for an aborted status
+  request. The status acknowledge, the snapshot and the served flag have no
+  reset: the TAP takes the snapshot some ``tck`` cycles after the acknowledge
+  rises, and a core reset in between would otherwise clear the snapshot of a
+  request that the TAP then counts as answered. The BIST acknowledge is reset,
+  so a start that a reset cut short is answered again after it, as aborted.
 * The core synchronizes ``trst_n`` as well and neither acts on nor aborts a
   request while it is low, since the TAP's requests come from its start state
   until its own reset has acted.

@@ -208,16 +208,20 @@ request. At 205 ns the slow period starts one ``tck`` cycle before Update-DR and
 ends with the handshake.
 
 The interface specification takes a BIST start as pending from its Update-DR
-until the TAP has taken the acknowledge, at least three rising edges of ``tck``
-later, and a status request until the core has answered it, two to three
+until the TAP takes the acknowledge, at the fourth rising edge of ``tck`` after
+the request, and a status request until the core has answered it, two to three
 ``clk_core`` cycles after the request rises at the end of Update-DR. It takes
-the reset as acting from the third rising edge of ``clk_core`` after ``rst_n``
-falls to the second after it rises. The bench reads the Update-DR as the whole
-``tck`` cycle in which the TAP is in that state, takes the acknowledge as
-surely taken six ``tck`` cycles after that state is entered, and the core's
-answer as due two to four core cycles after the state ends. Each position then
-falls in one span, measured from the rising edge that enters Update-DR. For a
-status request the pending, take and after spans count from the core's answer:
+the reset's span as running from the third rising edge of ``clk_core`` after
+``rst_n`` falls to the third after it rises, and a reset that acts after the
+second ``tck`` edge after the request as aborting a BIST start only when its
+span ends before the fourth. The bench reads the Update-DR as the whole ``tck``
+cycle in which the TAP is in that state, takes the acknowledge as surely taken
+six ``tck`` cycles after that state is entered, the core's answer as due two to
+four core cycles after the state ends, and the reset as ending at the second
+rising edge of ``clk_core`` after ``rst_n`` rises, one edge before its span
+ends. Each position then falls in one span, measured from the rising edge that
+enters Update-DR. For a status request the pending, take and after spans count
+from the core's answer:
 
 .. list-table::
    :header-rows: 1
@@ -249,6 +253,9 @@ status request the pending, take and after spans count from the core's answer:
      - acts later
      - 0000 (the run stopped)
      - 1
+
+The bench accepts either outcome in the update and take spans, so it does not
+check at which position within them the outcome changes.
 
 After every position the bench also checks that the request was aborted
 exactly when status bit 15 and the MBIST refused bit are set, and that the
