@@ -190,8 +190,11 @@ for the first review and S for the second.
        handshake in steps of 8 cycles; ``rst_n`` swept cycle by cycle over a
        BIST start and over a status request at two ``tck`` periods, then a
        whole BIST run; ``trst_n`` alone mid-BIST (BIST completes, no replay)
-       and during a status request; both together mid-traffic; power-up from
-       12 random states. The sweeps and the power-up are described below.
+       and during a status request; both together mid-traffic; ``rst_n``
+       alone in the first March element of a BIST run (MBIST register 0 after
+       it), then a load and a join of all four lines with traffic checked
+       against the model; power-up from 12 random states. The sweeps and the
+       power-up are described below.
      - F4, S2, S5
 
 Row F9 is covered by the model's own test, and row F10 by sign-off timing.
@@ -433,6 +436,12 @@ What is not checked
   which they were never turned on. With that, all runs pass from six random
   starts and from all ones. In the ``resets`` run the assertions are not judged
   in the 40 random-input cycles before its first reset.
+* A core reset meets a running BIST run at one point only, in its first March
+  element, before a load, a join and traffic. The sweeps over the BIST start
+  stop runs at other points but send no traffic before the next whole run, and
+  a reset in the run's entry, drain or exit is not followed by traffic. The
+  MBIST register reads 0 after such a reset whether or not the SRAMs have left
+  BIST mode, so only the east data shows it.
 * Group 4 of every row has exponent 0 with full-scale mantissas, and tones 16
   to 19 are full scale, so every output part saturates high and low in every
   run.

@@ -3209,6 +3209,7 @@ module vpu_tb;
     logic [63:0] shifted;
     logic [32:0] status;
     logic [15:0] mbist;
+    longint bist_start;
     int power_up_failures;
     power_up_failures = 0;
     watchdog_cycles = 1000000;
@@ -3355,6 +3356,25 @@ module vpu_tb;
     push_write(REG_DROP_THRESHOLD, THRESHOLD);
     wait_west_empty();
     check_status("after both resets", 32'd0);
+
+    // Core reset alone mid-BIST
+    start_mbist(mbist);
+    bist_start = cycle;
+    bist_running = 1;
+    tap_idle(8);
+    read_mbist(mbist);
+    if (mbist[15:12] !== 4'b0010)
+      fail($sformatf("MBIST register %h before a core reset, expected running", mbist));
+    core_reset(CORE_RESET_CYCLES, 0);
+    if (reset_low_edge + RESET_DELAY >= bist_start + MBIST_OPERATIONS)
+      fail("stimulus: core reset acted after the BIST run could have ended");
+    read_mbist(mbist);
+    if (mbist !== 16'h0000)
+      fail($sformatf("MBIST register %h after a core reset mid-BIST, expected 0", mbist));
+    join_lines("join after a core reset mid-BIST", 4'b1111);
+    send_symbols(2, 0);
+    wait_east_empty("traffic after a core reset mid-BIST");
+    check_status("after a core reset mid-BIST", 32'd0);
 
     // Power-up from random states, then a load and a join at once
     ready_mode = READY_HIGH;
