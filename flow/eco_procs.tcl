@@ -2,6 +2,9 @@
 # Shared by the ECO on the routed database (eco.tcl) and the patch on its
 # chosen route (patch.tcl).
 
+# The folder of these scripts, for the ones that only some levels read
+set ::eco_procs_dir [file dirname [file normalize [info script]]]
+
 # Nets from the named inputs to their registers, through logic.
 proc unbuffered_nets {block} {
     set kept_nets {}
@@ -125,20 +128,10 @@ proc route_again {block} {
     }
     utl::info FLW 991 "$rerouted nets to route again"
     global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-    # At the unit, the diodes go in on the global route, so that the detailed
-    # route after it leaves few nets to repair. Each round after the detailed
-    # route reroutes every net near its diodes, and two such reroutes (T33's
-    # fourth route, T35's third) stalled in a guide-tiles iteration, one worker
-    # building its rule checker's polygon corners for over 20 minutes.
-    # The repair's incremental reroute of a clock net can stop in the global
-    # router (GRT-0183, heap underflow, on T36's first route). The diodes placed
-    # until then stay, and the design is routed globally again around them.
+    # At the unit, the diodes go in on the global route (guide_antennas.tcl).
     if {[info exists ::env(ECO_ANTENNAS_ON_GUIDES)]} {
-        if {[catch {repair_antennas -iterations $::env(ECO_ANTENNAS_ON_GUIDES)} message]} {
-            utl::warn FLW 927 "antenna repair on the global route stopped ($message), routed globally again"
-            global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-        }
-        check_placement -verbose
+        source [file join $::eco_procs_dir guide_antennas.tcl]
+        repair_antennas_on_guides $::env(ECO_ANTENNAS_ON_GUIDES)
     }
     route_details
 }

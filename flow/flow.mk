@@ -251,11 +251,14 @@ vpu-check-final: vpu-eco vpu-check
 
 vpu-eco: vpu-route $(TOP_RESULTS)/patch.stamp
 
+# The top alone repairs antennas on the global route (flow/guide_antennas.tcl).
+TOP_ROUTE_SCRIPTS = $(PROJECT_ROOT)/flow/guide_antennas.tcl
+
 $(TOP_RESULTS)/eco.key: content-keys
-	+@$(CONTENT_KEY) $@ $(ECO_SCRIPTS)
+	+@$(CONTENT_KEY) $@ $(ECO_SCRIPTS) $(TOP_ROUTE_SCRIPTS)
 
 $(TOP_RESULTS)/patch.key: content-keys
-	+@$(CONTENT_KEY) $@ $(PATCH_SCRIPTS)
+	+@$(CONTENT_KEY) $@ $(PATCH_SCRIPTS) $(TOP_ROUTE_SCRIPTS)
 
 $(TOP_RESULTS)/eco.stamp: $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/eco.key
 	status=0; $(STALL_GUARD) $(TOP_LOGS)/6_0_eco.log $(STALL_MINUTES) \

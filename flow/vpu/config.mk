@@ -94,9 +94,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # antennas are repaired after detailed routing and by the ECO instead.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # In the ECO and the patch, which route every signal net again, the repair runs
-# on the global route ahead of the detailed route (flow/eco_procs.tcl). On T35's
-# second route it took 62 nets to none there without a router fault, and the
-# detailed route then left 4 nets to repair, against 44 to 118 after the
+# on the global route ahead of the detailed route (flow/guide_antennas.tcl). On
+# T35's second route it took 62 nets to none there without a router fault, and
+# the detailed route then left 4 nets to repair, against 44 to 118 after the
 # detailed route alone.
 export ECO_ANTENNAS_ON_GUIDES = 3
 
