@@ -1,7 +1,8 @@
 #!/bin/sh
 # ECO AFTER A STALL
-# Usage: eco_fallback.sh LOG RESULTS_DIR
+# Usage: eco_fallback.sh LOG RESULTS_DIR [REASON]
 # When the stall guard (stall_guard.sh) has ended the ECO (eco.tcl) in a route,
+# or the ECO has ended itself there (REASON, for the log's line),
 # the routes that it finished and checked stand in LOG as FLW-0988 lines, each
 # with its database 6_0_eco_route<N>.odb and .sdc in RESULTS_DIR. The one that
 # eco.tcl's RESULT would choose among them becomes 6_0_eco_final: the fewest of
@@ -11,6 +12,7 @@
 set -eu
 log=$1
 results=$2
+reason=${3:-after its log stood still}
 [ -f "$log" ] || { echo "eco_fallback.sh: no log $log" >&2; exit 1; }
 
 lines=$(grep 'FLW-0988\] route ' "$log" || true)
@@ -38,4 +40,4 @@ for kind in odb sdc; do
 done
 cp "$results/6_0_eco_route$chosen.odb" "$results/6_0_eco_final.odb"
 cp "$results/6_0_eco_route$chosen.sdc" "$results/6_0_eco_final.sdc"
-echo "[WARNING FLW-0986] the ECO was ended in a route after its log stood still; route $chosen of those finished becomes 6_0_eco_final" | tee -a "$log"
+echo "[WARNING FLW-0986] the ECO was ended in a route $reason; route $chosen of those finished becomes 6_0_eco_final" | tee -a "$log"

@@ -260,10 +260,15 @@ $(TOP_RESULTS)/eco.key: content-keys
 $(TOP_RESULTS)/patch.key: content-keys
 	+@$(CONTENT_KEY) $@ $(PATCH_SCRIPTS) $(TOP_ROUTE_SCRIPTS)
 
+# An ECO that ends on a stopped antenna repair (FLW-0927, flow/guide_antennas.tcl)
+# hands on the best of its finished routes as a stalled one does.
 $(TOP_RESULTS)/eco.stamp: $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/eco.key
 	status=0; $(STALL_GUARD) $(TOP_LOGS)/6_0_eco.log $(STALL_MINUTES) \
 	    $(TOP_ORFS) NUM_CORES=$(ROUTE_CORES) $(ECO_MARGINS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco || status=$$?; \
-	if [ $$status = 124 ]; then $(ECO_FALLBACK) $(TOP_LOGS)/6_0_eco.log $(TOP_RESULTS); else exit $$status; fi
+	if [ $$status = 124 ]; then $(ECO_FALLBACK) $(TOP_LOGS)/6_0_eco.log $(TOP_RESULTS); \
+	elif [ $$status != 0 ] && grep -q 'ERROR FLW-0927' $(TOP_LOGS)/6_0_eco.log; then \
+	    $(ECO_FALLBACK) $(TOP_LOGS)/6_0_eco.log $(TOP_RESULTS) "after the global router stopped"; \
+	else exit $$status; fi
 	touch $@
 
 # The patch at the top reads the partition's views, which it times the
