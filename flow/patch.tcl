@@ -364,11 +364,16 @@ proc delay_short_scan_inputs {block margin cell} {
             lappend short [list $iterm $slack]
         }
     }
+    # A later round numbers its cells on from those of the rounds before it.
     set added 0
+    set index 0
     foreach entry $short {
         lassign $entry iterm slack
         set inst [$iterm getInst]
-        set name "scan_hold_$added"
+        while {[$block findInst scan_hold_$index] ne "NULL"} {
+            incr index
+        }
+        set name "scan_hold_$index"
         set buffer [odb::dbInst_create $block $master $name]
         $buffer setLocation {*}[$inst getLocation]
         $buffer setPlacementStatus PLACED
