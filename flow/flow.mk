@@ -140,6 +140,7 @@ ECO_MARGINS = SETUP_SLACK_MARGIN=0.15 SLEW_MARGIN=20 CAP_MARGIN=20 MATCH_CELL_FO
 STALL_MINUTES = 20
 STALL_GUARD = $(PROJECT_ROOT)/flow/stall_guard.sh
 ECO_FALLBACK = $(PROJECT_ROOT)/flow/eco_fallback.sh
+PATCH_FALLBACK = $(PROJECT_ROOT)/flow/patch_fallback.sh
 LINE_LOGS = $(FLOW_BUILD)/vpu_line/logs/ihp-sg13g2/vpu_line/base
 TOP_LOGS = $(FLOW_BUILD)/vpu/logs/ihp-sg13g2/vpu/base
 
@@ -272,10 +273,14 @@ $(TOP_RESULTS)/eco.stamp: $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/eco.key
 	touch $@
 
 # The patch at the top reads the partition's views, which it times the
-# partition by.
+# partition by. A patch that ends on a stopped antenna repair (FLW-0927) hands on
+# the best of the routes that it measured (flow/patch_fallback.sh).
 $(TOP_RESULTS)/patch.stamp: $(TOP_RESULTS)/eco.stamp $(TOP_RESULTS)/patch.key $(foreach corner,$(VIEW_CORNERS),$(LINE_RESULTS)/vpu_line_$(corner).lib)
-	$(STALL_GUARD) $(TOP_LOGS)/6_0_patch.log $(STALL_MINUTES) \
-	    $(TOP_ORFS) NUM_CORES=$(ROUTE_CORES) $(ECO_MARGINS) run RUN_SCRIPT=$(PATCH_SCRIPT) RUN_LOG_NAME_STEM=6_0_patch
+	status=0; $(STALL_GUARD) $(TOP_LOGS)/6_0_patch.log $(STALL_MINUTES) \
+	    $(TOP_ORFS) NUM_CORES=$(ROUTE_CORES) $(ECO_MARGINS) run RUN_SCRIPT=$(PATCH_SCRIPT) RUN_LOG_NAME_STEM=6_0_patch || status=$$?; \
+	if [ $$status != 0 ] && [ $$status != 124 ] && grep -q 'ERROR FLW-0927' $(TOP_LOGS)/6_0_patch.log; then \
+	    $(PATCH_FALLBACK) $(TOP_LOGS)/6_0_patch.log $(TOP_RESULTS); \
+	elif [ $$status != 0 ]; then exit $$status; fi
 	$(TOP_ORFS) NUM_CORES=$(ROUTE_CORES) do-6_report do-gds
 	touch $@
 
