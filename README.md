@@ -59,8 +59,23 @@ Hand-off goes on from this layout all the same: `make views` writes the 27 views
 of L34 and T39, and the integration notes hand them over. T39's stages up to the route
 are T38's, which ran on the constraints before the bound of `trst_n` was
 mended; its ECO, patch and sign-off ran on the mended ones (*T38*, *T39*).
-Neither L34 nor T39 has been built by one `make -k signoff` from a clean
+Neither L34 nor T39 was built by one `make -k signoff` from a clean
 checkout: both ran stage by stage in one build folder, as their records say.
+
+**A clean checkout does not rebuild a signed-off unit.** From a clean checkout
+the partition builds as run L35, whose final database equals L34's byte for
+byte, with SIGNOFF PASS and L34's figures. The unit builds as run T40, in
+which the antenna repair on the global route stopped the global router
+(GRT-0183, heap underflow, on clock nets routed on Metal4 to TopMetal1) in the
+ECO's second route and in the patch's second round. After such a stop the
+router fails on any further route in that run, so the ECO and the patch now
+end there, and their make rules hand on the best route finished before it
+(`flow/eco_fallback.sh`, `flow/patch_fallback.sh`). T40's final database is
+the ECO's route 1, unpatched, which misses hold (-0.121 ns on the ECO's
+extraction) and has 11 pins over their limits. T40's sign-off had not run when
+this was written (`runs/runs.rst`, *L35 and T40*). T39 stays the unit's layout
+for hand-off.
+
 Release 1.1 below, at commit 97f24b4, is the last layout that signs off at
 both levels, and its figures are of the RTL before the repairs. The changes:
 
@@ -81,7 +96,9 @@ both levels, and its figures are of the RTL before the repairs. The changes:
 The unit bench has twelve runs (`cuts` is new, and `resets` now sweeps a core
 reset over both TAP handshakes at two `tck` periods and powers up from random
 states, and `drops` sends two leaves close together, each cutting a symbol,
-and a leave whose header cuts an open coefficient load); all pass on this RTL.
+and a leave whose header cuts an open coefficient load, and `resets` stops a
+running BIST run with a core reset and then checks a load, a join and traffic);
+all pass on this RTL.
 
 **Release 1.1 gives SIGNOFF PASS at both levels, and its unit fails `--release`
 on the mutation test alone.** `make -k signoff` in a clean
@@ -216,6 +233,11 @@ stands in `signoff/pending` with the project's own rows:
 
 * The unit's mutation test, 25 of 30 against 26, in T39's sign-off with no
   other run on the machine, and 17 of 20 in control logic (below).
+
+A clean checkout does not rebuild a signed-off unit (run T40, above): the
+global router's stops leave the ECO's route 1 unpatched as the final
+database, 0.121 ns short of hold on the ECO's extraction with 11 pins over
+their limits. It stands in `signoff/pending` as `vpu-clean-rebuild`.
 
 T38's port skew of 0.50161 ns against 0.5 ns at the slow corner is met on
 T39 with 0.40519 ns: the patch takes a buffer out above a late port
