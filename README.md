@@ -71,10 +71,11 @@ ECO's second route and in the patch's second round. After such a stop the
 router fails on any further route in that run, so the ECO and the patch now
 end there, and their make rules hand on the best route finished before it
 (`flow/eco_fallback.sh`, `flow/patch_fallback.sh`). T40's final database is
-the ECO's route 1, unpatched, which misses hold (-0.121 ns on the ECO's
-extraction) and has 11 pins over their limits. T40's sign-off had not run when
-this was written (`runs/runs.rst`, *L35 and T40*). T39 stays the unit's layout
-for hand-off.
+the ECO's route 1, unpatched. Its sign-off fails on hold (-0.125 ns at the
+fast corner, 23 endpoints) and on slew (11 pins, worst 3.288 ns against
+2.507 ns), with setup +0.175 ns, every other design check passing and the
+mutation test at 25 of 30 (`runs/runs.rst`, *L35 and T40*). T39 stays the
+unit's layout for hand-off.
 
 Release 1.1 below, at commit 97f24b4, is the last layout that signs off at
 both levels, and its figures are of the RTL before the repairs. The changes:
@@ -236,8 +237,7 @@ stands in `signoff/pending` with the project's own rows:
 
 A clean checkout does not rebuild a signed-off unit (run T40, above): the
 global router's stops leave the ECO's route 1 unpatched as the final
-database, 0.121 ns short of hold on the ECO's extraction with 11 pins over
-their limits. It stands in `signoff/pending` as `vpu-clean-rebuild`.
+database, whose sign-off misses hold by 0.125 ns and slew on 11 pins. It stands in `signoff/pending` as `vpu-clean-rebuild`.
 
 T38's port skew of 0.50161 ns against 0.5 ns at the slow corner is met on
 T39 with 0.40519 ns: the patch takes a buffer out above a late port
